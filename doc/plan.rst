@@ -1,0 +1,606 @@
+===========================
+Gampaha-STM block plan
+===========================
+
+Gampaha-STM is the shared tile memory of one vision-core cluster, placed as a strip between the
+row of cores 0 to 3 in the north and cores 4 to 7 in the south. Every core issues one request per
+cycle, a tile read by 2D word coordinate with a halo offset or a full 128-bit word write. The
+memory is 16 banks of one 256x128 SRAM each (64 KB), held in four instances of one hardened
+bank-group partition. A descriptor-driven prefetch engine fills the idle half of every bank over
+a 256-bit AXI4 read master, and an AHB-Lite slave on the fabric clock carries configuration and
+the readout of the analog team's thermal sensor. The kit is ASAP7 and the core clock is 1.1 GHz
+(909 ps) at SS, 0.63 V, 100 C.
+
+What the ports and registers do, cycle by cycle, is specified in the Interface specification.
+This document describes how the block is built.
+
+
+Levels and units
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - level
+     - module
+     - instances
+     - sign-off configuration
+   * - top
+     - ``gstm``
+     - one
+     - ``signoff/gstm.toml``
+   * - partition
+     - ``gstm_bank_group``
+     - ``u_bank_group0`` to ``u_bank_group3``, west to east
+     - ``signoff/gstm_bank_group.toml``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - module
+     - level, count
+     - function
+   * - ``gstm_core_port``
+     - top, 8
+     - skid buffer, mapper register, output register of one core
+   * - ``gstm_mapper``
+     - top, 9
+     - coordinate or destination word to bank and word address (in each core port and in the
+       prefetch engine)
+   * - ``gstm_bank_group``
+     - partition
+     - two bank columns and the four bank macros
+   * - ``gstm_bank_column``
+     - partition, 2
+     - request copies, arbitration of all banks, SRAM pins and response select of its two banks
+   * - ``gstm_bank_arbiter``
+     - partition, 16 per column
+     - one bank's merge, write aging and rotating priority
+   * - ``gstm_prefetch``
+     - top, west
+     - descriptor queue, AXI read master, ping-pong buffers, write stream, swap
+   * - ``gstm_ahb_regs``
+     - top, west
+     - AHB-Lite slave, staging registers and the handshakes to the core domain
+   * - ``gstm_sensor_if``
+     - top, middle
+     - clock divider, sensor-domain registers, alarm and ``throttle``
+   * - ``gstm_sram_*``, ``gstm_clock_gate``, ``gstm_clock_mux``, ``gstm_sync``,
+       ``gstm_reset_sync``
+     - both
+     - wrappers, the only modules that contain kit cells or macros
+
+``BANKS_PER_GROUP`` sets the size. It is planned at 4 and accepted from 2 to 4. It is a constant
+of the package ``gstm_pkg``, because the hardened partition is instantiated without a parameter
+override. At 2, each bank pairs its two macros behind one port (512 words), the hash spans 8
+banks and the peak of bank reads falls from 16 to 8 per cycle. The four macros of a partition
+and its two physical columns stay as they are.
+
+
+Request pipeline
+================
+
+A request passes one register per cycle, and every register has a place on the floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 28 42
+
+   * - edge
+     - stage
+     - where
+     - work
+   * - E0
+     - skid buffer
+     - band, at the core's pins
+     - two entries, so that ``req_ready`` comes from a register; the active half is stored with
+       the request
+   * - E1
+     - mapper register
+     - band
+     - clamp or drop, bank hash, word address (142 bits: valid, write, bank, address, data)
+   * - E2
+     - partition input
+     - both columns of every partition
+     - a copy of every requester's current request
+   * - E3
+     - arbitration
+     - every column
+     - one cycle of merge, aging and priority, SRAM pins driven, SRAM captures
+   * - E4
+     - response select
+     - the column that owns the bank
+     - read word registered with its valid, per core
+   * - E5
+     - output register
+     - band, at the core's pins
+     - OR of the eight columns' responses for the core
+
+The uncontended latency is therefore six cycles against the limit of eight. The two spare cycles
+are kept for a transport register that placed timing may prove necessary. Such a register is
+added on every path of its kind, so the latency stays equal for every core and bank.
+
+The response of core c is one 128-bit chain along its band. Each column ANDs its per-core data
+with the registered valid before the data joins the chain, so a clock-gated response register
+that still holds an old word contributes nothing, and ``rsp_rdata`` is zero between responses.
+
+
+Bank hash
+=========
+
+A half is 2048 words in rows of 2\ :sup:`W` words (W = 4 to 7). The linear index is
+``L = ey * 2^W + ex`` and the bank is ``L[3:0] xor ey[3:0]``. The XOR skew puts any 16
+consecutive words of a row, and any 16 consecutive rows of one column, into 16 different banks,
+so a tile row with its halo columns, or a column of a tile, is read in one cycle by different
+cores without conflict. The word address in the bank is the active-half bit above ``L[10:4]``.
+
+Column k (0 west, 1 east) of group g owns the global banks ``g * BANKS_PER_GROUP + k *
+BANKS_PER_GROUP / 2`` onward, two banks at the planned size. With four bits of bank index, banks
+0 to 3 lie in ``u_bank_group0`` and 12 to 15 in ``u_bank_group3``.
+
+
+Arbitration
+===========
+
+Each bank has a ``gstm_bank_arbiter``. It favours reads, merges every read of the winning word
+into one SRAM read, and grants a waiting write when the bank has no read or when its age (cycles
+a write has waited since the bank's last write grant) has reached four. Aging is counted per bank
+and not per write, so under write pressure a bank still serves at least four reads in five
+cycles. The read winner and the write winner are chosen by two rotating pointers over the nine
+requesters (eight cores and the prefetch writer), so every request is served in bounded time.
+The rules and bounds are given in the Interface specification.
+
+The arbiter is one cycle of logic from the partition input registers to the SRAM pins and to the
+grant outputs. It cannot be pipelined, because a second cycle would let a request that lost
+arbitration be replaced before its loss is known.
+
+
+Lockstep copies and grant hold
+==============================
+
+Responses must return in request order for each core, and the decision to hold a request has to
+reach the core's mapper register in the band within the cycle. No stall signal can cross the
+888 um strip in that time. Every column of every partition therefore holds a copy of every
+requester's current request and computes the arbitration of all 16 banks. The eight copies see
+the same inputs on the same edge and leave reset on the same edge, so they agree on every grant.
+Each copy loads a new request when it is empty or its request is granted, and holds otherwise.
+Only the column that owns a bank drives that bank's SRAM pins and registers its read data.
+
+Each partition has two grant outputs from column 0, which is combinational from the partition
+input registers through the arbiters:
+
+* ``req_hold[8:0]``, high when requester r's copy is valid and not granted in this cycle.
+* ``pending_half[1:0]``, high when some core's copy is valid and carries half h.
+
+The mapper register of core c holds on ``req_hold[c]`` of partition c mod 4, which lies under the
+core's pins, so the path crosses one boundary and a short vertical route. The prefetch writer
+and the swap logic take ``req_hold[8]`` and ``pending_half`` from partition 0, next to the west
+region. The other grant outputs are left open. Every hold is a clock gate enabled by the grant
+rather than a recirculating multiplexer, so the grant drives a few gate enables instead of 142
+select inputs.
+
+This grant path is the critical path of the block (about 890 ps at SS with LVT cells, by
+estimate). Its cone is mapped to SLVT cells, which are otherwise not used, so the share of SLVT
+stays well below the limit of 25%.
+
+
+Double buffering and swap
+=========================
+
+The top bit of every bank's word address selects a half. The cores access the active half and
+the prefetch engine writes the idle one, so the two never meet on a word. The active half is one
+register in ``gstm_prefetch``, broadcast to the eight core ports, and each port stores it with a
+request at acceptance. A request therefore keeps its half however long it waits.
+
+A swap is pushed over AHB into the descriptor queue as a marker, so that it is ordered against
+the descriptors around it. When the engine reaches the marker it issues no further burst, waits
+until its own writes have all been granted, and flips the register. Before its next write it
+waits until no core request with the old half is held anywhere: each core port reports the
+halves held in its skid buffer and mapper register, and partition 0 reports those in the
+partition input copies (``pending_half``, identical in every partition). Only then does it take
+the next queue entry. A core write accepted before the flip, even one still in a skid buffer,
+thus lands in the old half before any new prefetch data.
+
+
+Prefetch
+========
+
+AHB stages a descriptor in fabric-domain registers and a write to ``DESC_PUSH`` sends all 88
+bits across to the core domain as one transfer. The queue is the 32x46 SRAM, with each
+descriptor in two consecutive entries (bits 87 to 44, then 43 to 0), so it holds 16 descriptors.
+The queue's read and write pointers step by two entries.
+
+The engine takes a descriptor, checks its alignment (32-byte source address and stride, even
+destination word and stride) and issues one AXI burst per row, split where a row crosses a 4 KB
+boundary. Up to two bursts are outstanding, one per 64x256 ping-pong buffer, and ``arid`` names
+the buffer. A buffer that has its last beat drains into the banks as two 128-bit writes per beat
+through requester 8, whose request register in ``gstm_prefetch`` behaves like a core's mapper
+register and holds on ``req_hold[8]``. The destination word of each write goes through a
+``gstm_mapper`` with the row width, so prefetch writes use the same bank hash as the cores.
+
+With one write granted per cycle the stream fills at most 16 bytes per cycle, half the AXI data
+rate, so a row of 64 beats takes at least 128 cycles to drain while the other buffer fills.
+
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 12 48
+
+   * - clock
+     - source
+     - period
+     - domain
+   * - ``clk``
+     - port ``clk``
+     - 909 ps
+     - everything except the two below
+   * - ``hclk``
+     - port ``ahb_hclk``
+     - 2.5 ns
+     - AHB front end and staging registers in ``gstm_ahb_regs``
+   * - ``sensor_clk``
+     - ``clk`` divided by 16 in ``gstm_sensor_if``
+     - 14.544 ns
+     - the sensor and its own registers
+
+``clk`` enters at the south edge under the sensor slot. The top's tree runs east and west along
+the partition row to the four partitions' clock pins and up and down into both bands. The top's
+registers are balanced to the partitions' insertion delay, read from their timing views, and the
+SRAM clock pins of the ping-pong buffers and the queue hang on the register tree.
+
+``sensor_clk`` comes from a register divider next to the sensor. The generated clock is defined
+on the output of ``gstm_clock_mux`` after the divider register, and paths between ``clk`` and
+``sensor_clk`` are timed as related clocks. ``hclk`` meets ``clk`` only in the ``gstm_sync``
+handshakes at the west end, each bounded by ``set_max_delay`` and with a false hold path. The
+handshakes use a level request and acknowledge, so that a reset of either side alone neither
+replays nor corrupts a transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - reset
+     - synchronizer
+     - distribution
+   * - ``rst_n``
+     - ``u_reset_sync`` on ``clk``, two stages
+     - pipelined to the four partitions with equal depth, and to the top's own registers with the
+       same depth, so the whole core domain leaves reset on one edge; the sensor domain takes it
+       through a stage on ``sensor_clk`` that releases two ``sensor_clk`` edges after the divider
+       restarts
+   * - ``ahb_hresetn``
+     - ``u_hreset_sync`` on ``hclk``, two stages
+     - the fabric domain; synchronizer flops and staging registers have no reset
+
+All other registers use synchronous reset, because ASAP7 has no scan flop with an asynchronous
+reset. The replicated arbitration depends on all eight copies leaving reset on the same edge,
+which the equal pipeline depth provides. The divider stops while ``rst_n`` is low, which is why
+the sensor domain needs its own release stage. ``throttle`` comes from a ``clk`` register that
+stays low from reset until the first ``temp_valid`` after it, and is registered again at the west
+edge, about 450 um from the sensor.
+
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - mode
+     - settings
+     - clocks
+   * - ``func``
+     - ``scan_en`` = 0, ``scan_mode`` = 0
+     - ``clk`` 909 ps, ``hclk`` 2.5 ns, ``sensor_clk`` generated
+   * - ``shift``
+     - ``scan_en`` = 1, ``scan_mode`` = 1
+     - every clock at 10 ns; the sensor-domain registers take ``clk`` through ``gstm_clock_mux``
+       and the sensor's own clock pin is held low
+
+Every flop except those of the reset synchronizers is scanned. There are 20 chains, four in each
+partition and four at the top. Clock gates take ``scan_en`` as their test enable.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 22 8 24
+
+   * - use
+     - macro
+     - size (um)
+     - count
+     - where
+   * - bank
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - 16
+     - four per partition
+   * - ping-pong buffer
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 2
+     - top, west region
+   * - descriptor queue
+     - ``fakeram_32x46``
+     - 6.08 x 11.2
+     - 1
+     - top, west region
+   * - thermal sensor
+     - ``thermal_sensor``, black box
+     - 25 x 20
+     - 1
+     - top, sensor slot
+
+All three SRAMs have their pins on one long edge (M4) and a single typical timing view (218 ps
+clock to output, 50 ps setup and hold). They take the 10% derate, and every timing, power or IR
+figure that rests on them is an estimate. ``fakeram7_64x256`` ships with an empty model, so the
+project supplies one. The sensor's LEF, Liberty and Verilog model are written by the project
+from the analog team's figures (see the integration notes).
+
+
+Floorplan
+=========
+
+The outline is 888 x 148 um (6.0 to 1), fixed in height by the gap between the core rows. It is
+resized from the first synthesis at 54% partition utilization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 14 52
+
+   * - region
+     - x (um)
+     - y (um)
+     - contents
+   * - south band
+     - 0 to 888
+     - 0 to 26
+     - ports, mappers and output registers of cores 4 to 7, repeaters
+   * - partition row
+     - 0 to 888
+     - 26 to 122
+     - west region, P0, channel, P1, sensor slot, P2, channel, P3, east region
+   * - north band
+     - 0 to 888
+     - 122 to 148
+     - the same for cores 0 to 3
+
+.. list-table:: Partition row
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - region
+     - x (um)
+     - contents
+   * - west region
+     - 0 to 60
+     - ping-pong buffers, descriptor queue, prefetch and AHB logic
+   * - ``u_bank_group0``
+     - 60 to 237
+     -
+   * - channel
+     - 237 to 249
+     - repeaters
+   * - ``u_bank_group1``
+     - 249 to 426
+     -
+   * - sensor slot
+     - 426 to 462
+     - sensor centred at (444, 74), ``gstm_sensor_if``, clock and reset entry below
+   * - ``u_bank_group2``
+     - 462 to 639
+     -
+   * - channel
+     - 639 to 651
+     - repeaters
+   * - ``u_bank_group3``
+     - 651 to 828
+     -
+   * - east region
+     - 828 to 888
+     - top cells and repeaters; mirrors the west region so that the sensor is at the midpoint
+
+The width adds up as 60 + 4 x 177 + 2 x 12 + 36 + 60 = 888 um, and the height as 26 + 96 + 26 =
+148 um. The bands are top-level regions along the die edges, not channels. The channels are 12
+um, the largest allowed. The sensor with its 3 um keep-out takes 31 x 26 um, which leaves 2.5 um
+on each side of the 36 um slot. The two ping-pong buffers are stacked at the west edge, mirrored
+so that their pins face east into the prefetch logic. Their stack is 93.6 um high against the
+96 um row, so they may extend into the bands, which carry no core traffic west of x = 60.
+
+Partition
+---------
+
+A partition is 177 x 96 um. The macros cannot be crossed below M5, so the partition is built as
+two mirrored columns, each a macro in MY, a logic column and a macro in R0, with the macro pins
+facing the logic. The logic column is (177 - 4 x 16.72) / 2 = 55.06 um wide. The macros are 84 um
+high, which leaves 12 um of rows above and below them, where the two columns exchange their
+grant and winner signals (under 60).
+
+.. list-table:: Partition utilization
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - item
+     - area (um2)
+     - basis
+   * - four ``fakeram_256x128``
+     - 5,618
+     - 4 x 16.72 x 84
+   * - 4,620 scan flops
+     - 1,684
+     - 0.3645 um2 each (the kit's smallest scan flop)
+   * - about 17,000 other cells
+     - 1,874
+     - what is left, 0.11 um2 each on average (about two ``NAND2xp5``)
+   * - total
+     - 9,176
+     - 54% of 16,992 um2
+
+The 4,620 flops are the request copies (2 columns x 9 requesters x 142 bits = 2,556) and the
+response registers (2 columns x 8 cores x 129 bits = 2,064).
+
+Each column takes its own copy of every request and drives its own responses. Pins on its north
+edge carry the north cores' requests (4 x 142), half of the prefetch stream (71) and the north
+cores' responses (4 x 129), 1,155 in all, and the south edge carries the same for the south
+cores. The 55 um edge has 1,529 M3 and 1,147 M5 tracks, so the pins take 43% of them and are
+reached straight down from the band. Area pins on M5 over the columns are the fallback if edge
+pins fail at placement.
+
+Routing across the strip
+------------------------
+
+Every core's request (142 bits after the mapper) and response (129 bits) must reach every
+partition, and so must the prefetch stream (142 bits). A cut between partitions is thus crossed
+by 8 x 271 + 142 = 2,310 signals, 1,155 in each half of the strip's height. Over a partition the
+top has only M6 in that direction, and the band adds M4. Per half of the height:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - resource
+     - tracks
+     - basis
+   * - M6 over 74 um
+     - 1,156
+     - 64 nm pitch
+   * - band M4 over 26 um
+     - 542
+     - 48 nm pitch
+   * - usable at 85%
+     - 1,443
+     - via stacks to the partition supply pins, blockages
+   * - signals
+     - 1,155
+     - 80% of usable tracks
+
+Band M2 is kept for drops and local wiring, because it is too slow for a 700 um transport. Each
+core's buses run in its own band and over the nearer half of the partitions. The sensor blocks
+M1 to M5 only, so the busiest cut, at the midpoint, keeps its M6 tracks over the slot. Repeaters
+sit in the bands, the channels and the slot. If global routing overflows, the bands grow and the
+outline keeps 6 to 1. No function is removed.
+
+Grant path budget
+-----------------
+
+The grant path runs from a partition input register through the arbiters to ``req_hold``, across
+the boundary to the band and into the clock gates of the core's mapper register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - part
+     - ps
+   * - clock period
+     - 909
+   * - setup uncertainty
+     - 27
+   * - partition, clock pin to ``req_hold`` pin (output budget)
+     - 600
+   * - top, ``req_hold`` pin to clock gate enable, including the gate's setup
+     - 282
+
+The partition's output budget is the same in all four placements, because each partition's
+``req_hold`` outputs serve the cores above and below it. The first estimate of the path at SS
+with LVT cells was about 890 ps, or 960 ps with derate and uncertainty, which is why the cone is
+mapped to SLVT and holds are clock gates.
+
+
+Power
+=====
+
+The top grid is M8 and M9 (power only) over M5 straps in the top-level regions and M1 rails.
+Each partition has M1 and M2 rails and M5 straps, and its supply pins are on M5. The top joins
+them from M8 with via stacks whose cut pitch meets the deck. ``VDD`` and ``VSS`` are fed from a
+bump map on M9, with several feed points on the straps under each bump pad. ``VDD_SENSE`` comes
+from its own bump at the sensor and has its own straps, apart from the digital grid.
+
+The static IR drop limit of 2% is shared between the levels, since their drops add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - level
+     - share
+     - measured
+   * - partition
+     - 0.5%
+     - from its M5 supply pins to its cells and macros, with its own power
+   * - top
+     - 1.5%
+     - from the bumps to every top cell and to the partitions' supply pins
+
+The top's IR run must count each partition's own power, taken from that partition's run on the
+same workload, with four macro loads of 3.0 mW each. A top run that counted only its own cells
+would understate the current in the straps that feed the partitions. The other loads are 2.0 mW
+per 64x256 buffer, 0.4 mW for the queue and 0.2 mW for the sensor on ``VDD_SENSE``.
+
+
+Sizes
+=====
+
+The planned sizes below are corrected from the first synthesis. Nothing is padded or cut to meet
+them. The locked ceilings are 32,000 cells at the top and 44,000 in a partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 20 36
+
+   * - unit
+     - planned cells
+     - measured
+   * - port registers (8 x 571 flops)
+     - 4,600
+     - not yet synthesized
+   * - response chains with wide OR cells
+     - 4,000
+     - not yet synthesized
+   * - mappers, prefetch, AHB and sensor logic
+     - 11,400
+     - not yet synthesized
+   * - top at synthesis
+     - 20,000
+     - not yet synthesized
+   * - repeaters and SRAM hold buffers
+     - 8,000
+     - not yet synthesized
+   * - top placed
+     - 28,000
+     - not yet synthesized
+   * - partition (4,620 flops and about 17,000 other cells)
+     - 21,600
+     - not yet synthesized
+   * - whole block placed (4 partitions and the top)
+     - 114,400
+     - not yet synthesized
+
+The whole comes to about 106,000 cells at synthesis and 114,000 placed, against the 104,000
+stated in the requirements.
+
+
+Verification
+============
+
+The reference model and this plan come before the RTL. The self-checking top-level testbench is
+written from the Interface specification alone, and its workload run measures the peak of eight
+reads per cycle and gives the activity for power.
+
+Model checking
+--------------
+
+The ordering rules of the block (per-core order through the lockstep copies, read merge, write
+aging and the swap marker) are checked in Murphi before the arbitration RTL is written. There are
+two models: one of the messages between cores, banks and the prefetch engine, and one of the
+arbitration pipeline cycle by cycle. Their results, the decisions their writer made and what
+each model leaves out are recorded here.
