@@ -141,16 +141,16 @@ leave the 27 ps setup uncertainty to the side that owns the register.
      - meaning
    * - ``col*_req_*``
      - 550
-     - latest arrival at the pin; the partition has 332 ps to its input registers
+     - latest arrival at the pin, leaving the partition 332 ps to its input registers
    * - ``rst_n``
      - 550
      - as the request inputs
    * - ``req_hold``, ``pending_half``
      - 600
-     - latest time at the pin; the top has 282 ps to its clock gates
+     - latest time at the pin, leaving the top 282 ps to its clock gates
    * - ``col*_rsp_*``
      - 250
-     - latest time at the pin; the top has 632 ps to the output registers at the core pins
+     - latest time at the pin, leaving the top 632 ps to the output registers at the core pins
    * - ``group_index``
      -
      - static, tied at the top, not timed

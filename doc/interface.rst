@@ -357,8 +357,8 @@ Each request passes one register per cycle. Edge E0 is the edge that accepts it.
      - every partition holds a copy of the request
    * - E3
      - SRAM
-     - arbitration in the cycle before the edge; a granted write is performed and a granted
-       read is captured at this edge
+     - arbitration runs in the cycle before this edge, at which a granted write is performed
+       and a granted read is captured
    * - E4
      - response select
      - the read word is registered in the partition that holds its bank
@@ -710,9 +710,8 @@ until the core side has acted.
 
 ``STATUS.busy`` is 1 while the queue holds an entry, a burst is outstanding, a prefetch write is
 pending or a swap is in progress. A W1C bit that is set by the hardware in the cycle in which it
-is cleared stays set. A dropped write in the cycle in which ``DROPS`` is cleared is counted after
-the clear. ``CTRL.row_width`` takes effect on requests accepted after the write (see Coordinate
-mapping for when it may change).
+is cleared stays set. ``DROPS`` can count up to eight drops in one cycle, and drops in the cycle
+in which it is cleared are counted after the clear.
 
 Writes to ``ID`` and ``TEMP`` are ignored, and reads of ``DESC_PUSH`` and ``SWAP`` return 0. An
 address above 0x028 reads 0 and ignores writes, with OKAY and no wait state. The staging registers

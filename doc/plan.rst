@@ -95,8 +95,8 @@ A request passes one register per cycle, and every register has a place on the f
    * - E0
      - skid buffer
      - band, at the core's pins
-     - two entries, so that ``req_ready`` comes from a register; the active half is stored with
-       the request
+     - two entries, so that ``req_ready`` comes from a register, with the active half stored
+       in each
    * - E1
      - mapper register
      - band
@@ -269,18 +269,17 @@ replays nor corrupts a transfer.
      - distribution
    * - ``rst_n``
      - ``u_reset_sync`` on ``clk``, two stages
-     - pipelined to the four partitions with equal depth, and to the top's own registers with the
-       same depth, so the whole core domain leaves reset on one edge; the sensor domain takes it
-       through a stage on ``sensor_clk`` that releases two ``sensor_clk`` edges after the divider
-       restarts
+     - pipelined with equal depth to the four partitions and to the top's own registers, so the
+       whole core domain leaves reset on one edge (the sensor domain has its own stage, below)
    * - ``ahb_hresetn``
      - ``u_hreset_sync`` on ``hclk``, two stages
-     - the fabric domain; synchronizer flops and staging registers have no reset
+     - the fabric domain, except synchronizer flops and staging registers, which have no reset
 
 All other registers use synchronous reset, because ASAP7 has no scan flop with an asynchronous
 reset. The replicated arbitration depends on all eight copies leaving reset on the same edge,
-which the equal pipeline depth provides. The divider stops while ``rst_n`` is low, which is why
-the sensor domain needs its own release stage. ``throttle`` comes from a ``clk`` register that
+which the equal pipeline depth provides. The divider stops while ``rst_n`` is low, so the
+sensor-domain registers would see no edge during reset. They take their reset through a stage on
+``sensor_clk`` that releases two ``sensor_clk`` edges after the divider restarts. ``throttle`` comes from a ``clk`` register that
 stays low from reset until the first ``temp_valid`` after it, and is registered again at the west
 edge, about 450 um from the sensor.
 
@@ -300,8 +299,8 @@ Modes
      - ``clk`` 909 ps, ``hclk`` 2.5 ns, ``sensor_clk`` generated
    * - ``shift``
      - ``scan_en`` = 1, ``scan_mode`` = 1
-     - every clock at 10 ns; the sensor-domain registers take ``clk`` through ``gstm_clock_mux``
-       and the sensor's own clock pin is held low
+     - every clock at 10 ns, with the sensor-domain registers on ``clk`` through
+       ``gstm_clock_mux`` and the sensor's own clock pin held low
 
 Every flop except those of the reset synchronizers is scanned. There are 20 chains, four in each
 partition and four at the top. Clock gates take ``scan_en`` as their test enable.
@@ -407,7 +406,7 @@ resized from the first synthesis at 54% partition utilization.
      -
    * - east region
      - 828 to 888
-     - top cells and repeaters; mirrors the west region so that the sensor is at the midpoint
+     - top cells and repeaters, mirroring the west region so that the sensor is at the midpoint
 
 The width adds up as 60 + 4 x 177 + 2 x 12 + 36 + 60 = 888 um, and the height as 26 + 96 + 26 =
 148 um. The bands are top-level regions along the die edges, not channels. The channels are 12
