@@ -105,6 +105,8 @@ module gstm_ahb_regs
   write_fields_t request_fields;
   logic [AHB_DATA_BITS-1:0] response_rdata_fabric;
   logic          response_error_fabric;
+  logic [AHB_DATA_BITS-1:0] response_rdata_core;
+  logic          response_error_core;
   logic          acknowledge_fabric;
   logic          alive_fabric;
   logic          data_phase_open;
@@ -342,8 +344,6 @@ module gstm_ahb_regs
   // perform
   logic push_request;
   logic queue_full;
-  logic response_error_core;
-  logic [AHB_DATA_BITS-1:0] response_rdata_core;
   logic [AHB_DATA_BITS-1:0] read_value;
 
   assign push_request = act & captured_write & ((captured_index == INDEX_DESC_PUSH) | captured_swap);

@@ -86,9 +86,10 @@ module gstm_core_port
     logic [WORD_BITS-1:0]   wdata;
   } entry_t;
 
-  entry_t incoming;
-  entry_t entry [2];
-  entry_t head;
+  entry_t       incoming;
+  entry_t [1:0] entry;
+  entry_t       head;
+  logic   [1:0] entry_half;
 
   assign incoming.write = req_write;
   assign incoming.half = active_half;
@@ -114,6 +115,7 @@ module gstm_core_port
     end
 
     assign entry[i] = stored;
+    assign entry_half[i] = stored.half;
   end
 
   assign head = entry[read_pointer];
@@ -169,7 +171,7 @@ module gstm_core_port
     for (int h = 0; h < 2; h++) begin
       half_pending[h] = map_valid && (map_addr[ADDR_BITS-1] == 1'(h));
       for (int i = 0; i < 2; i++)
-        half_pending[h] = half_pending[h] | (entry_valid[i] && (entry[i].half == 1'(h)));
+        half_pending[h] = half_pending[h] | (entry_valid[i] && (entry_half[i] == 1'(h)));
     end
   end
 
