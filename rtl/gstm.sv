@@ -151,9 +151,9 @@ module gstm
     .reset_n_out(fabric_reset_n)
   );
 
-  // core reset distribution: two register stages to every partition and to
-  // every top unit, so the whole core domain leaves reset on one edge. the
-  // and with the synchronizer output makes assertion take effect at once.
+  // core reset, two register stages to every partition and every top unit,
+  // so the whole core domain leaves reset on one edge. the and with the
+  // synchronizer output lets the asynchronous assertion through at once.
   logic                  reset_stage_n;
   logic [NUM_GROUPS-1:0] group_stage_n;
   logic [NUM_CORES-1:0]  port_stage_n;
@@ -673,9 +673,11 @@ module gstm
   end
 
   // dropped writes, registered once at the counter and then summed
-  logic [NUM_CORES-1:0]           dropped;
-  logic [$clog2(NUM_CORES+1)-1:0] dropped_count;
-  logic [DROPS_BITS:0]            drops_sum;
+  localparam int COUNT_BITS = $clog2(NUM_CORES + 1);
+
+  logic [NUM_CORES-1:0]  dropped;
+  logic [COUNT_BITS-1:0] dropped_count;
+  logic [DROPS_BITS:0]   drops_sum;
 
   always_ff @(posedge clk) begin
     if (!west_rst_n)
@@ -687,17 +689,17 @@ module gstm
   always_comb begin
     dropped_count = '0;
     for (int c = 0; c < NUM_CORES; c++)
-      dropped_count = dropped_count + {{($clog2(NUM_CORES+1)-1){1'b0}}, dropped[c]};
+      dropped_count = dropped_count + COUNT_BITS'(dropped[c]);
   end
 
-  assign drops_sum = {1'b0, drops} + {{(DROPS_BITS+1-$clog2(NUM_CORES+1)){1'b0}}, dropped_count};
+  assign drops_sum = {1'b0, drops} + (DROPS_BITS + 1)'(dropped_count);
 
   // a drop in the clearing cycle counts after the clear
   always_ff @(posedge clk) begin
     if (!west_rst_n)
       drops <= '0;
     else if (clear_drops)
-      drops <= {{(DROPS_BITS-$clog2(NUM_CORES+1)){1'b0}}, dropped_count};
+      drops <= DROPS_BITS'(dropped_count);
     else if (drops_sum[DROPS_BITS])
       drops <= '1;
     else

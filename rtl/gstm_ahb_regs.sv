@@ -262,7 +262,7 @@ module gstm_ahb_regs
     endcase
   end
 
-  // handshake synchronisers
+  // handshake synchronizers
   logic request_core;
   logic acknowledge_core;
   logic alive_core;
@@ -292,7 +292,7 @@ module gstm_ahb_regs
     .data_out(alive_echo_core)
   );
 
-  // core side: after its own reset it stays not alive until the fabric side
+  // after its own reset the core side stays not alive until the fabric side
   // has seen that and the request is low, so a request raised against a
   // stale alive flag is withdrawn before it can be performed
   logic capture;
@@ -317,7 +317,7 @@ module gstm_ahb_regs
     end
   end
 
-  // request held in the core domain; a swap marker carries no fields
+  // request held in the core domain, a swap marker without fields
   logic [3:0]    captured_index;
   logic          captured_write;
   write_fields_t captured_fields;

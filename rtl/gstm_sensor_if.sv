@@ -40,8 +40,8 @@ module gstm_sensor_if
       divider <= divider + 4'd1;
   end
 
-  // sensor_clk is defined as a generated clock on this mux output; in shift
-  // the sensor-domain registers take clk and the sensor pin is held low
+  // sensor_clk is defined as a generated clock on this mux output. in shift
+  // the sensor-domain registers take clk and the sensor pin is held low.
   logic sensor_clk;
   logic sensor_pin_clk;
 
@@ -60,8 +60,9 @@ module gstm_sensor_if
   );
 
   // sensor_clk has no edge during reset, so the sensor domain is reset after
-  // the divider restarts: sensor_rst_n stays low over the first two rising
-  // edges, and the sensor outputs are ignored until it has seen enable low
+  // the divider restarts. sensor_rst_n stays low over its first two rising
+  // edges, and the sensor outputs are ignored until the sensor has seen
+  // enable low.
   logic [1:0] restart_count;
   logic       sensor_settled;
 

@@ -9,8 +9,8 @@ module fakeram7_64x256 (
 
   reg [255:0] mem [0:63];
 
-  // read data is registered and reads the old word on a write; a cycle
-  // without chip enable leaves the output unknown, as in the kit's models
+  // read data is registered and a write reads the old word. a cycle without
+  // chip enable leaves the output unknown, as in the kit's other models.
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in)
