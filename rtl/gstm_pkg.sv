@@ -29,6 +29,7 @@ package gstm_pkg;
   // bank macros
   localparam int MACROS_PER_GROUP = 4;
   localparam int MACROS_PER_BANK = MACROS_PER_GROUP / BANKS_PER_GROUP;
+  localparam int MACROS_PER_COLUMN = MACROS_PER_GROUP / COLUMNS_PER_GROUP;
   localparam int MACRO_DEPTH = 256;
   localparam int MACRO_ADDR_BITS = $clog2(MACRO_DEPTH);
 
