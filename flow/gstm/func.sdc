@@ -1,0 +1,33 @@
+# core clock
+create_clock -name clk -period 909 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# sensor sample clock
+# defined on the clock mux after the divider register, because the tree builder fails on
+# a generated clock at a register's own output
+create_generated_clock -name sensor_clk -source [get_ports clk] -divide_by 16 \
+  [get_pins u_sensor_if.u_sample_clock_mux.u_mux/Y]
+set_clock_uncertainty -setup 27 [get_clocks sensor_clk]
+set_clock_uncertainty -hold 8 [get_clocks sensor_clk]
+
+# fabric clock
+create_clock -name hclk -period 2500 [get_ports ahb_hclk]
+set_clock_uncertainty 75 [get_clocks hclk]
+
+# functional mode
+# scan_mode low selects the divided clock at the sensor clock muxes
+set_case_analysis 0 [get_ports scan_mode]
+
+source flow/gstm/crossings.sdc
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# the prefetch buffers and the descriptor queue have only a typical view, so they take
+# twice the derate
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeram_32x46}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram_32x46}]
+
+source flow/gstm/budgets.sdc
