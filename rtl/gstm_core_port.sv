@@ -184,15 +184,17 @@ module gstm_core_port
       column_or = column_or | column_rsp_rdata[k*WORD_BITS +: WORD_BITS];
   end
 
+  // the data takes the reset too, because a response in flight at the first
+  // edge of a reset would otherwise leave data behind a low rsp_valid
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       rsp_valid <= 1'b0;
-    else
+      rsp_rdata <= '0;
+    end
+    else begin
       rsp_valid <= |column_rsp_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    rsp_rdata <= column_or;
+      rsp_rdata <= column_or;
+    end
   end
 
 endmodule
