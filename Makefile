@@ -1,0 +1,124 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := top
+
+BUILD ?= build
+THREADS ?= 8
+KIT := $(FLOW_HOME)/platforms/asap7
+OPENROAD := openroad -threads $(THREADS) -exit -no_init -no_splash
+YOSYS := yosys -c
+TIME := /usr/bin/time -f '%e s, %M kB peak'
+
+PARTITION := gstm_bank_group
+TOP := gstm
+PARTITION_DIR := $(BUILD)/$(PARTITION)
+TOP_DIR := $(BUILD)/$(TOP)
+
+# sources
+PARTITION_RTL := rtl/gstm_pkg.sv rtl/gstm_clock_gate.sv rtl/gstm_sram_256x128.sv \
+  rtl/gstm_bank_arbiter.sv rtl/gstm_bank_column.sv rtl/gstm_bank_group.sv
+TOP_RTL := rtl/gstm_pkg.sv rtl/gstm_clock_gate.sv \
+  $(filter-out rtl/gstm_pkg.sv $(PARTITION_RTL),$(sort $(wildcard rtl/*.sv)))
+SENSOR_VIEWS := views/thermal_sensor.lef views/thermal_sensor_ss.lib views/thermal_sensor_tt.lib \
+  views/thermal_sensor_ff.lib
+PARTITION_VIEWS := $(PARTITION_DIR)/$(PARTITION).lef $(PARTITION_DIR)/$(PARTITION)_ss.lib \
+  $(PARTITION_DIR)/$(PARTITION)_tt.lib $(PARTITION_DIR)/$(PARTITION)_ff.lib
+OPEN := flow/scripts/open.tcl
+
+# level settings, read by the flow scripts
+$(PARTITION)_ENV := LEVEL=$(PARTITION) RESULTS=$(PARTITION_DIR) THREADS=$(THREADS) PERIOD_PS=909 \
+  RTL="$(PARTITION_RTL)" HARDENED="" HARDENED_RTL="" \
+  SYNTH_LIBS="$(KIT)/lib/NLDM/fakeram_256x128.lib" \
+  MACRO_LEFS="$(KIT)/lef/fakeram_256x128.lef" \
+  MACRO_LIBS="$(KIT)/lib/NLDM/fakeram_256x128.lib" \
+  TOP_LAYER=M5 PLACE_DENSITY=0.60
+$(TOP)_ENV := LEVEL=$(TOP) RESULTS=$(TOP_DIR) THREADS=$(THREADS) PERIOD_PS=909 \
+  RTL="$(TOP_RTL)" HARDENED="$(PARTITION)" HARDENED_RTL="$(PARTITION_RTL)" \
+  SYNTH_LIBS="$(KIT)/lib/NLDM/fakeram7_64x256.lib $(KIT)/lib/NLDM/fakeram_32x46.lib $(KIT)/lib/NLDM/fakeram_256x128.lib \
+    views/thermal_sensor_ss.lib" \
+  MACRO_LEFS="$(KIT)/lef/fakeram7_64x256.lef $(KIT)/lef/fakeram_32x46.lef views/thermal_sensor.lef $(PARTITION_DIR)/$(PARTITION).lef" \
+  MACRO_LIBS="$(KIT)/lib/NLDM/fakeram7_64x256.lib $(KIT)/lib/NLDM/fakeram_32x46.lib views/thermal_sensor_CORNER.lib $(PARTITION_DIR)/$(PARTITION)_CORNER.lib" \
+  TOP_LAYER=M7 PLACE_DENSITY=0.55
+
+# A stage reruns only when the content of its inputs changes: the recipe of NAME.sha256
+# rewrites that file, and so touches it, only when the sums differ.
+# $(call stage,level,stage,checkpoint,inputs,command)
+define stage
+$(BUILD)/$(1)/$(2).sha256: $(4) FORCE
+	@mkdir -p $$(@D)/logs $$(@D)/reports
+	@sha256sum $(4) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(BUILD)/$(1)/$(3): $(BUILD)/$(1)/$(2).sha256
+	@echo "$(1): $(2)"
+	@$$($(1)_ENV) $(TIME) -o $(BUILD)/$(1)/logs/$(2).time $(5) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+	@echo "$(1): $(2) done in $$$$(cat $(BUILD)/$(1)/logs/$(2).time)"
+
+$(1)-$(2): $(BUILD)/$(1)/$(3)
+.PHONY: $(1)-$(2)
+endef
+
+# partition
+$(eval $(call stage,$(PARTITION),synth,1_synth.v,\
+  $(PARTITION_RTL) flow/scripts/synth.tcl,\
+  $(YOSYS) flow/scripts/synth.tcl))
+$(eval $(call stage,$(PARTITION),floorplan,2_1_floorplan.odb,\
+  $(PARTITION_DIR)/1_synth.v $(OPEN) flow/$(PARTITION)/floorplan.tcl $(wildcard flow/$(PARTITION)/*.sdc),\
+  $(OPENROAD) flow/$(PARTITION)/floorplan.tcl))
+$(eval $(call stage,$(PARTITION),scan,2_2_scan.odb,\
+  $(PARTITION_DIR)/2_1_floorplan.odb $(OPEN) flow/scripts/scan.tcl,\
+  $(OPENROAD) flow/scripts/scan.tcl))
+$(eval $(call stage,$(PARTITION),pdn,2_3_pdn.odb,\
+  $(PARTITION_DIR)/2_2_scan.odb $(OPEN) flow/$(PARTITION)/pdn.tcl,\
+  $(OPENROAD) flow/$(PARTITION)/pdn.tcl))
+$(eval $(call stage,$(PARTITION),global,3_1_global.odb,\
+  $(PARTITION_DIR)/2_3_pdn.odb $(OPEN) flow/scripts/global_place.tcl flow/scripts/stitch.tcl \
+  flow/$(PARTITION)/chains.tcl $(wildcard flow/$(PARTITION)/*.sdc),\
+  $(OPENROAD) flow/scripts/global_place.tcl))
+$(eval $(call stage,$(PARTITION),place,3_place.odb,\
+  $(PARTITION_DIR)/3_1_global.odb $(OPEN) flow/scripts/place.tcl $(wildcard flow/$(PARTITION)/*.sdc),\
+  $(OPENROAD) flow/scripts/place.tcl))
+$(eval $(call stage,$(PARTITION),groute,5_1_grt.odb,\
+  $(PARTITION_DIR)/3_place.odb $(OPEN) flow/scripts/groute.tcl $(wildcard flow/$(PARTITION)/*.sdc),\
+  $(OPENROAD) flow/scripts/groute.tcl))
+
+# the abstract: LEF of the placed partition, and Liberty one corner a session
+$(eval $(call stage,$(PARTITION),abstract,$(PARTITION).lef,\
+  $(PARTITION_DIR)/3_place.odb $(OPEN) flow/scripts/abstract.tcl flow/scripts/group_buses.py \
+  $(wildcard flow/$(PARTITION)/*.sdc),\
+  $(SHELL) -c 'for corner in SS TT FF; do CORNER=$$$$corner $(OPENROAD) flow/scripts/abstract.tcl || exit 1; done'))
+$(filter-out %.lef,$(PARTITION_VIEWS)): $(PARTITION_DIR)/$(PARTITION).lef ;
+
+# top, with the partition's abstract
+$(eval $(call stage,$(TOP),synth,1_synth.v,\
+  $(TOP_RTL) $(PARTITION_RTL) flow/scripts/synth.tcl views/thermal_sensor_ss.lib,\
+  $(YOSYS) flow/scripts/synth.tcl))
+$(eval $(call stage,$(TOP),floorplan,2_1_floorplan.odb,\
+  $(TOP_DIR)/1_synth.v $(OPEN) flow/$(TOP)/floorplan.tcl $(wildcard flow/$(TOP)/*.sdc) $(SENSOR_VIEWS) $(PARTITION_VIEWS),\
+  $(OPENROAD) flow/$(TOP)/floorplan.tcl))
+$(eval $(call stage,$(TOP),scan,2_2_scan.odb,\
+  $(TOP_DIR)/2_1_floorplan.odb $(OPEN) flow/scripts/scan.tcl,\
+  $(OPENROAD) flow/scripts/scan.tcl))
+$(eval $(call stage,$(TOP),pdn,2_3_pdn.odb,\
+  $(TOP_DIR)/2_2_scan.odb $(OPEN) flow/$(TOP)/pdn.tcl,\
+  $(OPENROAD) flow/$(TOP)/pdn.tcl))
+$(eval $(call stage,$(TOP),global,3_1_global.odb,\
+  $(TOP_DIR)/2_3_pdn.odb $(OPEN) flow/scripts/global_place.tcl flow/scripts/stitch.tcl \
+  flow/$(TOP)/chains.tcl $(wildcard flow/$(TOP)/*.sdc),\
+  $(OPENROAD) flow/scripts/global_place.tcl))
+$(eval $(call stage,$(TOP),place,3_place.odb,\
+  $(TOP_DIR)/3_1_global.odb $(OPEN) flow/scripts/place.tcl $(wildcard flow/$(TOP)/*.sdc),\
+  $(OPENROAD) flow/scripts/place.tcl))
+$(eval $(call stage,$(TOP),groute,5_1_grt.odb,\
+  $(TOP_DIR)/3_place.odb $(OPEN) flow/scripts/groute.tcl $(wildcard flow/$(TOP)/*.sdc),\
+  $(OPENROAD) flow/scripts/groute.tcl))
+
+partition: $(PARTITION)-place $(PARTITION)-abstract
+top: $(TOP)-groute
+
+clean-flow:
+	rm -rf $(PARTITION_DIR) $(TOP_DIR)
+
+FORCE:
+.PHONY: partition top clean-flow FORCE

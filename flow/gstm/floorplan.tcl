@@ -1,0 +1,177 @@
+source flow/scripts/open.tcl
+read_constraints func
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# outline
+# four rows are kept clear at the north and south edges for the pins
+set die_width 888.0
+set die_height 148.0
+set row_height 0.27
+set site_width 0.054
+set core_bottom [expr {4 * $row_height}]
+set core_top [expr {$core_bottom + floor(($die_height - 2 * $core_bottom) / $row_height) * $row_height}]
+set core_left [expr {10 * $site_width}]
+set core_right [expr {$die_width - 10 * $site_width}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
+source $kit/openRoad/make_tracks.tcl
+suppress_message PPL 70
+
+proc find_instances {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lsort -index 0 $found]
+}
+
+# blocks go on a grid of 0.576 um, the common pitch of the M3, M5 and M7 tracks, so that
+# a partition's edge pins stay on the top's tracks.
+proc on_grid {value} {
+  return [expr {floor($value / 0.576 + 0.5) * 0.576}]
+}
+
+# partition row
+# west region 0 to 60, P0, 12 um channel, P1, sensor slot, P2, 12 um channel, P3, and an
+# east region to 888; partitions all in R0, west to east by instance name
+set partition_bottom 25.92
+set partition_left {60 249 462 651}
+set partitions [find_instances gstm_bank_group]
+if {[llength $partitions] != 4} {
+  error "expected four partitions, found [llength $partitions]"
+}
+foreach partition $partitions {
+  set open 0
+  foreach iterm [[lindex $partition 1] getITerms] {
+    if {[$iterm getNet] eq "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      incr open
+    }
+  }
+  if {$open > 0} {
+    error "[lindex $partition 0] has $open pins that the netlist does not reach"
+  }
+}
+foreach partition $partitions left $partition_left {
+  place_macro -macro_name [lindex $partition 0] -location [list [on_grid $left] $partition_bottom] \
+    -orientation R0 -exact
+}
+
+# thermal sensor in the slot, centred at (444, 74), with its 3 um keep-out
+set sensor [lindex [find_instances thermal_sensor] 0]
+set sensor_master [[lindex $sensor 1] getMaster]
+set sensor_width [expr {[$sensor_master getWidth] / double($dbu)}]
+set sensor_height [expr {[$sensor_master getHeight] / double($dbu)}]
+set sensor_left [expr {floor((444 - $sensor_width / 2) / 0.048 + 0.5) * 0.048}]
+set sensor_bottom [expr {74 - $sensor_height / 2}]
+place_macro -macro_name [lindex $sensor 0] -location [list $sensor_left $sensor_bottom] -orientation R0 -exact
+set keep_out 3.0
+odb::dbBlockage_create $block \
+  [expr {round(($sensor_left - $keep_out) * $dbu)}] [expr {round(($sensor_bottom - $keep_out) * $dbu)}] \
+  [expr {round(($sensor_left + $sensor_width + $keep_out) * $dbu)}] \
+  [expr {round(($sensor_bottom + $sensor_height + $keep_out) * $dbu)}]
+
+# west region
+# the ping-pong buffers are stacked at the west edge in MY, so that their pins face east
+# into the prefetch logic; the descriptor queue stands against P0 with its pins facing west
+set buffers [find_instances fakeram7_64x256]
+set buffer_height [expr {[[[lindex $buffers 0 1] getMaster] getHeight] / double($dbu)}]
+set stack_bottom [expr {74 - $buffer_height}]
+foreach buffer $buffers index {0 1} {
+  place_macro -macro_name [lindex $buffer 0] -location [list $core_left [expr {$stack_bottom + $index * $buffer_height}]] \
+    -orientation MY
+}
+set queue [lindex [find_instances fakeram_32x46] 0]
+set queue_width [expr {[[[lindex $queue 1] getMaster] getWidth] / double($dbu)}]
+place_macro -macro_name [lindex $queue 0] -location [list [expr {[on_grid 60] - 3 - $queue_width}] 68.4] -orientation R0
+
+# core pins
+# each core's ports are centred over the partition of the same index (mod 4), cores 0 to 3
+# on the north edge and 4 to 7 on the south edge, alternating M5 and M7
+proc core_pins {core} {
+  set pins [list core${core}_req_valid core${core}_req_ready core${core}_req_write]
+  foreach {field width} {x 7 y 7 dx 3 dy 3 wdata 128} {
+    for {set bit 0} {$bit < $width} {incr bit} {
+      lappend pins "core${core}_req_${field}\[$bit\]"
+    }
+  }
+  lappend pins core${core}_rsp_valid
+  for {set bit 0} {$bit < 128} {incr bit} {
+    lappend pins "core${core}_rsp_rdata\[$bit\]"
+  }
+  return $pins
+}
+
+proc track_position {layer direction value} {
+  set tracks [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set pattern [expr {$direction eq "x" ? [$tracks getGridPatternX 0] : [$tracks getGridPatternY 0]}]
+  lassign $pattern origin count pitch
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set position [expr {$origin + round(($value * $dbu - $origin) / double($pitch)) * $pitch}]
+  return [expr {$position / double($dbu)}]
+}
+
+proc place_row_of_pins {pins layers direction centre pitch edge} {
+  set index 0
+  foreach pin $pins {
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    set along [track_position $layer $direction [expr {$centre + ($index - ([llength $pins] - 1) / 2.0) * $pitch}]]
+    set width [expr {$layer eq "M4" ? 0.024 : ($layer eq "M5" ? 0.024 : 0.032)}]
+    if {$direction eq "x"} {
+      place_pin -pin_name $pin -layer $layer -location [list $along $edge] -pin_size [list $width 0.2] \
+        -force_to_die_boundary
+    } else {
+      place_pin -pin_name $pin -layer $layer -location [list $edge $along] -pin_size [list 0.2 $width] \
+        -force_to_die_boundary
+    }
+    incr index
+  }
+}
+
+foreach partition $partitions left $partition_left group {0 1 2 3} {
+  set centre [expr {[on_grid $left] + 88.5}]
+  place_row_of_pins [core_pins $group] {M5 M7} x $centre 0.48 $die_height
+  place_row_of_pins [core_pins [expr {$group + 4}]] {M5 M7} x $centre 0.48 0
+}
+
+# clock and reset enter at the south edge under the sensor slot
+place_row_of_pins {rst_n clk} {M5} x 444 0.96 0
+
+# west edge, north to south: AXI, throttle, AHB, scan; on M6 over the buffer stack
+proc port_bits {block pattern} {
+  set names {}
+  foreach bterm [$block getBTerms] {
+    set name [string map {\\ {}} [$bterm getName]]
+    if {[string match $pattern $name]} {
+      lappend names $name
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+set west {}
+foreach pattern {axi_* throttle ahb_* scan_*} {
+  lappend west {*}[port_bits $block $pattern]
+}
+place_row_of_pins [lreverse $west] {M6} y 74 0.128 0
+
+set unplaced 0
+foreach bterm [$block getBTerms] {
+  if {[llength [$bterm getBPins]] == 0} {
+    puts "unplaced pin [$bterm getName]"
+    incr unplaced
+  }
+}
+if {$unplaced > 0} {
+  error "$unplaced pins have no place"
+}
+
+# taps and rows clear of the blocks
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 2 -halo_width_y 2
+
+report_design_area
+save_checkpoint 2_1_floorplan.odb

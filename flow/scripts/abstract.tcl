@@ -1,0 +1,31 @@
+set corner $::env(CORNER)
+set checkpoint 3_place.odb
+source flow/scripts/open.tcl
+
+# the view counts no input driver into its arcs
+set ::timing_view 1
+read_constraints func
+estimate_parasitics -placement
+
+# both writers escape the bus brackets, and the readers then take bits for scalar pins
+# whose names contain brackets, so the escapes are removed
+proc write_view {path} {
+  set file [open $path.tmp]
+  set text [read $file]
+  close $file
+  set file [open $path w]
+  puts -nonewline $file [string map {\\[ [ \\] ]} $text]
+  close $file
+  file delete $path.tmp
+}
+
+set name ${level}_[string tolower $corner]
+write_timing_model -library_name $name $results/$name.bits.lib.tmp
+write_view $results/$name.bits.lib
+exec python3 flow/scripts/group_buses.py $results/$name.bits.lib $results/$name.lib
+file delete $results/$name.bits.lib
+
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $results/$level.lef.tmp
+  write_view $results/$level.lef
+}

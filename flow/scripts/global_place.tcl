@@ -1,0 +1,14 @@
+set checkpoint 2_3_pdn.odb
+source flow/scripts/open.tcl
+read_constraints func
+set block [ord::get_db_block]
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
+
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# scan chains by location
+source flow/scripts/stitch.tcl
+source flow/$level/chains.tcl
+
+save_checkpoint 3_1_global.odb

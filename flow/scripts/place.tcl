@@ -1,0 +1,40 @@
+set checkpoint 3_1_global.odb
+source flow/scripts/open.tcl
+read_constraints func
+set block [ord::get_db_block]
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+
+# electrical repair and legal placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# timing repair, where SLVT takes the critical cone
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+report_design_area
+report_checks -path_delay max -group_path_count 20 -format end > $reports/place_endpoints.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports/place_paths.rpt
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+puts [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+
+save_checkpoint 3_place.odb

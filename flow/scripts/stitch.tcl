@@ -1,0 +1,59 @@
+proc scan_flops {block} {
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# rows of flops in bands of the given height, west to east and back, south to north
+proc serpentine {flops band} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set keyed {}
+  foreach inst $flops {
+    lassign [inst_centre $inst] x y
+    set row [expr {int($y / ($band * $dbu))}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+proc find_port {block name} {
+  return [$block findBTerm [string map {[ \\[ ] \\]} $name]]
+}
+
+proc port_net {block name} {
+  set bterm [find_port $block $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# scan input to the first flop, each flop's output to the next one's scan input, the
+# last output to the scan output port, whose constant driver is dropped
+proc stitch_chain {block scan_in scan_out flops} {
+  set previous [port_net $block $scan_in]
+  foreach inst $flops {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  set bterm [find_port $block $scan_out]
+  $bterm disconnect
+  $bterm connect $previous
+  puts "chain $scan_in to $scan_out: [llength $flops] flops"
+}
