@@ -1,0 +1,17 @@
+# floorplan and scan checks of the placed levels, included by the Makefile
+
+CHECK_PYTHON := openroad -python -no_init -no_splash -exit
+
+check-floorplan-gstm_bank_group: $(BUILD)/gstm_bank_group/3_place.odb
+	$(CHECK_PYTHON) scripts/check_floorplan.py -- --level gstm_bank_group --stage place $<
+
+check-floorplan-gstm: $(BUILD)/gstm/3_place.odb
+	$(CHECK_PYTHON) scripts/check_floorplan.py -- --level gstm --stage place $<
+
+check-floorplan: check-floorplan-gstm_bank_group check-floorplan-gstm
+
+# every check must fail on a planted fault; the top's faults go into its floorplan until it is placed
+check-faults: $(BUILD)/gstm_bank_group/3_place.odb $(BUILD)/gstm/2_1_floorplan.odb
+	BUILD=$(BUILD) tests/run_check_faults.sh
+
+.PHONY: check-floorplan-gstm_bank_group check-floorplan-gstm check-floorplan check-faults
