@@ -57,6 +57,7 @@ def parse_arguments():
     parser.add_argument("--keep-out", type=float, default=3.0, help="um around the sensor")
     parser.add_argument("--tolerance", type=float, default=1.0,
                         help="um between a planned position and the placed one")
+    parser.add_argument("--clocks", default="clk,ahb_hclk", help="clock ports, comma separated")
     parser.add_argument("--unscanned", default=r"(^|\.)u_h?reset_sync\.",
                         help="instances that may stay off the chains")
     return parser.parse_args(argv)
@@ -594,6 +595,33 @@ def output_net(inst):
     return None
 
 
+def clock_ports(net, clocks, cache):
+    # the clock ports behind a net, through clock gates, dividers and the inputs of any other cell, so
+    # that a register behind a clock mux counts for the clock that it takes in shift as well
+    key = net.getId()
+    if key in cache:
+        return cache[key]
+    cache[key] = frozenset()
+    found = set()
+    for bterm in net.getBTerms():
+        if bterm.getIoType() in ("INPUT", "INOUT") and plain(bterm.getName()) in clocks:
+            found.add(plain(bterm.getName()))
+    for driver in net.getITerms():
+        if driver.getIoType() != "OUTPUT":
+            continue
+        inst = driver.getInst()
+        if inst.findITerm("GCLK") is not None or SEQUENTIAL.match(inst.getMaster().getName()):
+            inputs = [inst.findITerm("CLK")]
+        else:
+            inputs = [iterm for iterm in inst.getITerms() if iterm.getIoType() == "INPUT"
+                      and iterm.getSigType() in ("SIGNAL", "CLOCK")]
+        for iterm in inputs:
+            if iterm is not None and iterm.getNet() is not None:
+                found |= clock_ports(iterm.getNet(), clocks, cache)
+    cache[key] = frozenset(found)
+    return cache[key]
+
+
 def source_of(net, cache):
     # through buffers, inverters and clock gates back to a port or the cell that makes the signal
     start = net
@@ -631,6 +659,12 @@ def source_of(net, cache):
     if start is not None:
         cache[start.getId()] = result
     return result
+
+
+def domain_of(iterm, clocks, cache):
+    net = iterm.getNet() if iterm is not None else None
+    ports = clock_ports(net, clocks, cache) if net is not None else frozenset()
+    return "+".join(sorted(ports)) or "no clock port"
 
 
 def chain_successors(net):
@@ -686,7 +720,9 @@ def check_scan_chains(layout, report, options):
         else:
             flops[inst.getId()] = inst
 
+    clocks = set(options.clocks.split(","))
     cache = {}
+    clock_cache = {}
     on_chain = set()
     blocks = set()
     problems = []
@@ -723,14 +759,14 @@ def check_scan_chains(layout, report, options):
             length += 1
             if kind == "block":
                 blocks.add((inst.getId(), number))
-                domains.add(source_of(inst.findITerm("clk").getNet(), cache))
+                domains.add(domain_of(inst.findITerm("clk"), clocks, clock_cache))
                 net = None
                 for iterm in inst.getITerms():
                     if plain(iterm.getMTerm().getName()) == f"scan_out[{number}]":
                         net = iterm.getNet()
                 continue
             on_chain.add(inst.getId())
-            domains.add(source_of(inst.findITerm("CLK").getNet(), cache))
+            domains.add(domain_of(inst.findITerm("CLK"), clocks, clock_cache))
             enable = inst.findITerm("SE")
             if enable is None or source_of(enable.getNet(), cache) != "scan_en":
                 problems.append(f"{plain(inst.getName())} scan enable does not come from scan_en")
@@ -740,6 +776,8 @@ def check_scan_chains(layout, report, options):
         lengths.append(length)
         if len(domains) > 1:
             problems.append(f"{chain} mixes clock domains {listing(sorted(domains))}")
+        if "no clock port" in domains:
+            problems.append(f"{chain} holds flops with no clock port behind them")
 
     if unstitched:
         problems.insert(0, f"{count(len(unstitched), 'chain')} not stitched, whose scan_in drives no scan "

@@ -148,8 +148,8 @@ def chain_broken(block):
 
 
 def chain_mixed_clock(block):
-    net = odb.dbNet.create(block, "spare_clk")
-    bterm = odb.dbBTerm.create(net, "spare_clk")
+    net = odb.dbNet.create(block, "ahb_hclk")
+    bterm = odb.dbBTerm.create(net, "ahb_hclk")
     bterm.setIoType("INPUT")
     clock = chain_flop(block, 1, 10).findITerm("CLK")
     clock.disconnect()
