@@ -1,0 +1,2525 @@
+module gstm_tb;
+
+  localparam int CORES = 8;
+  localparam int BANKS = 16;
+  localparam int BANK_BITS = 4;
+  localparam int HALF_WORDS = 2048;
+  localparam int MODEL_WORDS = 2 * HALF_WORDS;
+  localparam int NOMINAL_LATENCY = 6;
+  localparam int LATENCY_LIMIT = 8;
+  localparam int READ_WAIT_LIMIT = 9;
+  localparam int READY_EDGES = 9;
+  localparam int THROTTLE_DELAY = 40;
+  localparam int FIRST_CODE_DELAY = 320;
+  localparam int CORE_ACCESS_WAITS = 20;
+  localparam int CORE_SEEN_HCLK = 4;
+  localparam int PEAK_WINDOW = 64;
+  localparam int QUIET_CYCLES = 48;
+
+  localparam logic [11:0] ID_ADDRESS = 12'h000;
+  localparam logic [11:0] CTRL_ADDRESS = 12'h004;
+  localparam logic [11:0] STATUS_ADDRESS = 12'h008;
+  localparam logic [11:0] DROPS_ADDRESS = 12'h00C;
+  localparam logic [11:0] SOURCE_ADDRESS = 12'h010;
+  localparam logic [11:0] STRIDE_ADDRESS = 12'h014;
+  localparam logic [11:0] SHAPE_ADDRESS = 12'h018;
+  localparam logic [11:0] DEST_ADDRESS = 12'h01C;
+  localparam logic [11:0] PUSH_ADDRESS = 12'h020;
+  localparam logic [11:0] SWAP_ADDRESS = 12'h024;
+  localparam logic [11:0] TEMP_ADDRESS = 12'h028;
+
+  localparam logic [31:0] ID_VALUE = 32'h5354_4D01;
+  localparam logic [31:0] CTRL_RESET = 32'h006E_0100;
+  localparam logic [31:0] STATUS_RESET = 32'h0000_1000;
+
+  localparam int OKAY = 0;
+  localparam int ERROR = 1;
+  localparam int ABORTED = 2;
+
+  typedef struct {
+    bit write;
+    bit shaped;
+    bit halo;
+    int width;
+    int linear;
+    logic [63:0] seed;
+    logic [6:0] x;
+    logic [6:0] y;
+    logic [2:0] dx;
+    logic [2:0] dy;
+    logic [127:0] wdata;
+    int gap;
+    int bound;
+    bit exact;
+    bit measure;
+    bit strict;
+  } request_t;
+
+  typedef struct {
+    logic [127:0] data;
+    logic [127:0] alt;
+    bit known;
+    bit alt_valid;
+    longint accept_cycle;
+    int bound;
+    bit exact;
+    bit measure;
+  } expectation_t;
+
+  typedef struct {
+    bit swap;
+    int unsigned source;
+    int unsigned source_stride;
+    int rows;
+    int beats;
+    int destination;
+    int destination_stride;
+    bit maybe;
+  } descriptor_t;
+
+  typedef struct {
+    int serial;
+    bit id;
+    int unsigned address;
+    int beats;
+    int sent;
+    longint accept_cycle;
+    longint ready_cycle;
+    int error_beat;
+    bit wait_partner;
+    bit failed;
+  } burst_t;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ahb_hclk = 1'b0;
+  logic ahb_hresetn = 1'b0;
+  real period_ns = 0.909;
+  real clock_low_ns;
+  real clock_high_ns;
+
+  // core ports
+  logic req_valid [CORES];
+  logic req_ready [CORES];
+  logic req_write [CORES];
+  logic [6:0] req_x [CORES];
+  logic [6:0] req_y [CORES];
+  logic [2:0] req_dx [CORES];
+  logic [2:0] req_dy [CORES];
+  logic [127:0] req_wdata [CORES];
+  logic rsp_valid [CORES];
+  logic [127:0] rsp_rdata [CORES];
+
+  // axi read master
+  logic axi_arid;
+  logic [31:0] axi_araddr;
+  logic [7:0] axi_arlen;
+  logic [2:0] axi_arsize;
+  logic [1:0] axi_arburst;
+  logic [3:0] axi_arcache;
+  logic [2:0] axi_arprot;
+  logic axi_arvalid;
+  logic axi_arready = 1'b0;
+  logic axi_rid = 1'b0;
+  logic [255:0] axi_rdata = '0;
+  logic [1:0] axi_rresp = 2'b00;
+  logic axi_rlast = 1'b0;
+  logic axi_rvalid = 1'b0;
+  logic axi_rready;
+
+  // ahb-lite slave
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = 2'b00;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [2:0] ahb_hburst = 3'd0;
+  logic [3:0] ahb_hprot = 4'd0;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+
+  logic throttle;
+  logic [19:0] scan_out;
+
+  // a single slave on the bus, so the bus ready is its own
+  assign ahb_hready = ahb_hreadyout;
+
+  gstm dut (
+    .clk (clk),
+    .rst_n (rst_n),
+    .ahb_hclk (ahb_hclk),
+    .ahb_hresetn (ahb_hresetn),
+    .core0_req_valid (req_valid[0]),
+    .core0_req_ready (req_ready[0]),
+    .core0_req_write (req_write[0]),
+    .core0_req_x (req_x[0]),
+    .core0_req_y (req_y[0]),
+    .core0_req_dx (req_dx[0]),
+    .core0_req_dy (req_dy[0]),
+    .core0_req_wdata (req_wdata[0]),
+    .core0_rsp_valid (rsp_valid[0]),
+    .core0_rsp_rdata (rsp_rdata[0]),
+    .core1_req_valid (req_valid[1]),
+    .core1_req_ready (req_ready[1]),
+    .core1_req_write (req_write[1]),
+    .core1_req_x (req_x[1]),
+    .core1_req_y (req_y[1]),
+    .core1_req_dx (req_dx[1]),
+    .core1_req_dy (req_dy[1]),
+    .core1_req_wdata (req_wdata[1]),
+    .core1_rsp_valid (rsp_valid[1]),
+    .core1_rsp_rdata (rsp_rdata[1]),
+    .core2_req_valid (req_valid[2]),
+    .core2_req_ready (req_ready[2]),
+    .core2_req_write (req_write[2]),
+    .core2_req_x (req_x[2]),
+    .core2_req_y (req_y[2]),
+    .core2_req_dx (req_dx[2]),
+    .core2_req_dy (req_dy[2]),
+    .core2_req_wdata (req_wdata[2]),
+    .core2_rsp_valid (rsp_valid[2]),
+    .core2_rsp_rdata (rsp_rdata[2]),
+    .core3_req_valid (req_valid[3]),
+    .core3_req_ready (req_ready[3]),
+    .core3_req_write (req_write[3]),
+    .core3_req_x (req_x[3]),
+    .core3_req_y (req_y[3]),
+    .core3_req_dx (req_dx[3]),
+    .core3_req_dy (req_dy[3]),
+    .core3_req_wdata (req_wdata[3]),
+    .core3_rsp_valid (rsp_valid[3]),
+    .core3_rsp_rdata (rsp_rdata[3]),
+    .core4_req_valid (req_valid[4]),
+    .core4_req_ready (req_ready[4]),
+    .core4_req_write (req_write[4]),
+    .core4_req_x (req_x[4]),
+    .core4_req_y (req_y[4]),
+    .core4_req_dx (req_dx[4]),
+    .core4_req_dy (req_dy[4]),
+    .core4_req_wdata (req_wdata[4]),
+    .core4_rsp_valid (rsp_valid[4]),
+    .core4_rsp_rdata (rsp_rdata[4]),
+    .core5_req_valid (req_valid[5]),
+    .core5_req_ready (req_ready[5]),
+    .core5_req_write (req_write[5]),
+    .core5_req_x (req_x[5]),
+    .core5_req_y (req_y[5]),
+    .core5_req_dx (req_dx[5]),
+    .core5_req_dy (req_dy[5]),
+    .core5_req_wdata (req_wdata[5]),
+    .core5_rsp_valid (rsp_valid[5]),
+    .core5_rsp_rdata (rsp_rdata[5]),
+    .core6_req_valid (req_valid[6]),
+    .core6_req_ready (req_ready[6]),
+    .core6_req_write (req_write[6]),
+    .core6_req_x (req_x[6]),
+    .core6_req_y (req_y[6]),
+    .core6_req_dx (req_dx[6]),
+    .core6_req_dy (req_dy[6]),
+    .core6_req_wdata (req_wdata[6]),
+    .core6_rsp_valid (rsp_valid[6]),
+    .core6_rsp_rdata (rsp_rdata[6]),
+    .core7_req_valid (req_valid[7]),
+    .core7_req_ready (req_ready[7]),
+    .core7_req_write (req_write[7]),
+    .core7_req_x (req_x[7]),
+    .core7_req_y (req_y[7]),
+    .core7_req_dx (req_dx[7]),
+    .core7_req_dy (req_dy[7]),
+    .core7_req_wdata (req_wdata[7]),
+    .core7_rsp_valid (rsp_valid[7]),
+    .core7_rsp_rdata (rsp_rdata[7]),
+    .axi_arid (axi_arid),
+    .axi_araddr (axi_araddr),
+    .axi_arlen (axi_arlen),
+    .axi_arsize (axi_arsize),
+    .axi_arburst (axi_arburst),
+    .axi_arcache (axi_arcache),
+    .axi_arprot (axi_arprot),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_rid (axi_rid),
+    .axi_rdata (axi_rdata),
+    .axi_rresp (axi_rresp),
+    .axi_rlast (axi_rlast),
+    .axi_rvalid (axi_rvalid),
+    .axi_rready (axi_rready),
+    .ahb_hsel (ahb_hsel),
+    .ahb_haddr (ahb_haddr),
+    .ahb_htrans (ahb_htrans),
+    .ahb_hwrite (ahb_hwrite),
+    .ahb_hsize (ahb_hsize),
+    .ahb_hburst (ahb_hburst),
+    .ahb_hprot (ahb_hprot),
+    .ahb_hwdata (ahb_hwdata),
+    .ahb_hready (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp (ahb_hresp),
+    .ahb_hrdata (ahb_hrdata),
+    .throttle (throttle),
+    .scan_en (1'b0),
+    .scan_mode (1'b0),
+    .scan_in (20'd0),
+    .scan_out (scan_out)
+  );
+
+  // run state
+  string test_name = "workload";
+  int errors = 0;
+  longint cycle = 0;
+  bit monitor_on = 1'b0;
+  bit core_in_reset = 1'b1;
+  int reset_edges = 0;
+  int release_edges = 0;
+  bit ready_seen = 1'b0;
+  bit ready_late_reported = 1'b0;
+  longint ready_rise_cycle = 0;
+  realtime ready_rise_time = 0;
+  longint throttle_rise_cycle = -1;
+  longint last_address_cycle = 0;
+  realtime last_address_time = 0;
+
+  // core stimulus and expected responses
+  request_t stimulus [CORES][$];
+  request_t presented [CORES];
+  bit presenting [CORES];
+  expectation_t expected [CORES][$];
+  longint granted_through [CORES];
+  int accepted_count [CORES];
+  int response_count [CORES];
+  longint first_accept_cycle [CORES];
+  longint last_accept_cycle [CORES];
+  longint last_response_cycle [CORES];
+  int last_latency [CORES];
+  int longest_accept_gap [CORES];
+  int longest_response_gap [CORES];
+  longint accept_gap_from [CORES];
+  longint response_gap_from [CORES];
+  int checked_words = 0;
+  int either_words = 0;
+  int unknown_words = 0;
+  int latency_low = 1000;
+  int latency_high = 0;
+  int measured_reads = 0;
+  bit peak_on = 1'b0;
+  int peak_ring [PEAK_WINDOW];
+  int peak_sum = 0;
+  int peak_best = 0;
+  int peak_cycles = 0;
+
+  // memory model: index {half, bank, word row}
+  logic [127:0] word_value [MODEL_WORDS];
+  logic [127:0] word_alt [MODEL_WORDS];
+  bit word_known [MODEL_WORDS];
+  bit word_alt_valid [MODEL_WORDS];
+  bit pending_valid [MODEL_WORDS];
+  bit pending_race [MODEL_WORDS];
+  logic [127:0] pending_data [MODEL_WORDS];
+  logic [127:0] race_other [MODEL_WORDS];
+  int pending_writer [MODEL_WORDS];
+  longint pending_cycle [MODEL_WORDS];
+
+  // register and engine model
+  int row_width = 0;
+  int active_half = 0;
+  int drops = 0;
+  logic [31:0] ctrl_value = CTRL_RESET;
+  bit expect_desc_error = 1'b0;
+  bit expect_axi_error = 1'b0;
+  descriptor_t queued [$];
+
+  // axi slave model
+  burst_t bursts [$];
+  int burst_serial = 0;
+  int axi_latency = 2;
+  int axi_gap_percent = 0;
+  int axi_stall_percent = 0;
+  bit axi_hold = 1'b0;
+  bit axi_block = 1'b0;
+  bit axi_interleave = 1'b0;
+  bit axi_exokay = 1'b0;
+  int axi_error_at = -1;
+  int axi_burst_count = 0;
+  bit axi_expected_id = 1'b0;
+  bit beat_showing = 1'b0;
+  int beat_serial = 0;
+  bit axi_turn = 1'b0;
+  bit address_waiting = 1'b0;
+  logic [31:0] waiting_address;
+  logic [7:0] waiting_length;
+  logic waiting_id;
+  bit axi_error_delivered = 1'b0;
+  longint axi_error_cycle = 0;
+  int axi_total_bursts = 0;
+  bit fetch_good [int unsigned];
+  bit fetch_bad [int unsigned];
+  int fetch_count [int unsigned];
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL %s cycle %0d: %s", test_name, cycle, message);
+  endfunction
+
+  // data patterns
+  function automatic logic [31:0] mix(logic [31:0] value);
+    value = value ^ (value >> 16);
+    value = value * 32'h7feb_352d;
+    value = value ^ (value >> 15);
+    value = value * 32'h846c_a68b;
+    value = value ^ (value >> 16);
+    return value;
+  endfunction
+
+  function automatic logic [127:0] pattern(int tag, int index);
+    logic [127:0] word;
+    for (int k = 0; k < 4; k++)
+      word[32*k +: 32] = mix(32'(tag) * 32'h9e37_79b9 + 32'(index) * 32'd4 + 32'(k));
+    return word;
+  endfunction
+
+  function automatic logic [255:0] source_beat(int unsigned address);
+    logic [255:0] beat;
+    for (int k = 0; k < 8; k++)
+      beat[32*k +: 32] = mix((address + 32'(4 * k)) ^ 32'h5a17_3c4d);
+    return beat;
+  endfunction
+
+  // address mapping
+  function automatic int physical_index(int half, int linear, int width);
+    int row;
+    int bank;
+    linear = linear & (HALF_WORDS - 1);
+    row = linear >> width;
+    bank = (linear ^ row) & (BANKS - 1);
+    return (half << 11) | (bank << (11 - BANK_BITS)) | (linear >> BANK_BITS);
+  endfunction
+
+  function automatic void locate(input request_t request, input int width, output bit in_half, output int linear);
+    int ex;
+    int ey;
+    int last_column;
+    int last_row;
+    ex = int'(request.x) + int'($signed(request.dx));
+    ey = int'(request.y) + int'($signed(request.dy));
+    last_column = (1 << width) - 1;
+    last_row = (HALF_WORDS >> width) - 1;
+    in_half = ex >= 0 && ex <= last_column && ey >= 0 && ey <= last_row;
+    if (ex < 0)
+      ex = 0;
+    if (ex > last_column)
+      ex = last_column;
+    if (ey < 0)
+      ey = 0;
+    if (ey > last_row)
+      ey = last_row;
+    linear = (ey << width) + ex;
+  endfunction
+
+  // linear index of word number k in one bank, for the current row width
+  function automatic int word_in_bank(int bank, int k);
+    int width = 4 + row_width;
+    int row_words = 1 << width;
+    int row = k % (HALF_WORDS >> width);
+    int column = ((k / (HALF_WORDS >> width)) * BANKS) % row_words;
+    column = column | ((bank ^ row) & (BANKS - 1));
+    return row * row_words + column;
+  endfunction
+
+  // requests keep a target and a data seed, and the driver derives coordinates and data when it
+  // presents them, so that callers stay small
+  function automatic logic [63:0] seed(int tag, int index);
+    return {32'(tag), 32'(index)};
+  endfunction
+
+  function automatic request_t make_request(bit write, int linear, logic [63:0] data_seed, bit halo);
+    request_t request = '{default: '0};
+    request.write = write;
+    request.shaped = 1'b1;
+    request.halo = halo;
+    request.width = 4 + row_width;
+    request.linear = linear & (HALF_WORDS - 1);
+    request.seed = data_seed;
+    request.gap = 0;
+    request.bound = 0;
+    request.exact = 1'b0;
+    request.measure = 1'b0;
+    request.strict = 1'b0;
+    return request;
+  endfunction
+
+  function automatic request_t raw_request(bit write, int x, int y, int dx, int dy, logic [63:0] data_seed);
+    request_t request = '{default: '0};
+    request.write = write;
+    request.shaped = 1'b0;
+    request.x = 7'(x);
+    request.y = 7'(y);
+    request.dx = 3'(dx);
+    request.dy = 3'(dy);
+    request.seed = data_seed;
+    request.gap = 0;
+    request.bound = 0;
+    request.exact = 1'b0;
+    request.measure = 1'b0;
+    request.strict = 1'b0;
+    return request;
+  endfunction
+
+  function automatic request_t presentable(request_t request);
+    int ex = request.linear & ((1 << request.width) - 1);
+    int ey = request.linear >> request.width;
+    int dx = 0;
+    int dy = 0;
+    if (request.shaped) begin
+      if (request.halo) begin
+        dx = $urandom_range(7) - 4;
+        dy = $urandom_range(7) - 4;
+        if (ex - dx < 0 || ex - dx > 127)
+          dx = 0;
+        if (ey - dy < 0 || ey - dy > 127)
+          dy = 0;
+      end
+      request.x = 7'(ex - dx);
+      request.y = 7'(ey - dy);
+      request.dx = 3'(dx);
+      request.dy = 3'(dy);
+    end
+    request.wdata = request.write ? pattern(int'(request.seed[63:32]), int'(request.seed[31:0])) : 128'(0);
+    return request;
+  endfunction
+
+  function automatic void issue(int core, request_t request);
+    stimulus[core].push_back(request);
+  endfunction
+
+  function automatic void issue_read(int core, int linear, int gap = 0);
+    request_t request = make_request(1'b0, linear, '0, 1'b1);
+    request.gap = gap;
+    stimulus[core].push_back(request);
+  endfunction
+
+  function automatic void issue_write(int core, int linear, logic [63:0] data_seed, int gap = 0);
+    request_t request = make_request(1'b1, linear, data_seed, 1'b1);
+    request.gap = gap;
+    stimulus[core].push_back(request);
+  endfunction
+
+  // memory model
+  function automatic void settle_pending(int index);
+    word_value[index] = pending_data[index];
+    word_known[index] = 1'b1;
+    word_alt_valid[index] = pending_race[index];
+    word_alt[index] = race_other[index];
+    pending_valid[index] = 1'b0;
+    pending_race[index] = 1'b0;
+  endfunction
+
+  function automatic bit pending_done(int index, int core);
+    return pending_writer[index] == core || pending_cycle[index] <= granted_through[pending_writer[index]];
+  endfunction
+
+  function automatic void settle_all();
+    for (int index = 0; index < MODEL_WORDS; index++)
+      if (pending_valid[index])
+        settle_pending(index);
+  endfunction
+
+  function automatic void set_word(int half, int linear, logic [127:0] data);
+    int index = physical_index(half, linear, 4 + row_width);
+    word_value[index] = data;
+    word_known[index] = 1'b1;
+    word_alt_valid[index] = 1'b0;
+    pending_valid[index] = 1'b0;
+    pending_race[index] = 1'b0;
+  endfunction
+
+  function automatic void forget_word(int half, int linear);
+    int index = physical_index(half, linear, 4 + row_width);
+    word_known[index] = 1'b0;
+    word_alt_valid[index] = 1'b0;
+    pending_valid[index] = 1'b0;
+    pending_race[index] = 1'b0;
+  endfunction
+
+  function automatic void model_read(int core, request_t request, int write_index [CORES], logic [127:0] write_data [CORES]);
+    expectation_t entry;
+    bit in_half;
+    int linear;
+    int index;
+    locate(request, 4 + row_width, in_half, linear);
+    index = physical_index(active_half, linear, 4 + row_width);
+    if (pending_valid[index] && pending_done(index, core))
+      settle_pending(index);
+    entry.accept_cycle = cycle;
+    entry.bound = request.bound;
+    entry.exact = request.exact;
+    entry.measure = request.measure;
+    if (pending_valid[index]) begin
+      entry.data = pending_data[index];
+      entry.alt = word_value[index];
+      entry.alt_valid = 1'b1;
+      entry.known = word_known[index] && !word_alt_valid[index] && !pending_race[index];
+    end
+    else begin
+      entry.data = word_value[index];
+      entry.alt = word_alt[index];
+      entry.alt_valid = word_alt_valid[index];
+      entry.known = word_known[index];
+    end
+
+    // a write of another core accepted at the same edge
+    for (int other = 0; other < CORES; other++) begin
+      if (other != core && write_index[other] == index && !request.strict) begin
+        if (entry.alt_valid)
+          entry.known = 1'b0;
+        entry.alt = write_data[other];
+        entry.alt_valid = 1'b1;
+      end
+    end
+    expected[core].push_back(entry);
+  endfunction
+
+  function automatic int model_write(int core, request_t request);
+    bit in_half;
+    int linear;
+    int index;
+    bit race = 1'b0;
+    locate(request, 4 + row_width, in_half, linear);
+    if (!in_half) begin
+      if (drops < 65535)
+        drops++;
+      return -1;
+    end
+    index = physical_index(active_half, linear, 4 + row_width);
+    if (pending_valid[index]) begin
+      if (pending_done(index, core)) begin
+        settle_pending(index);
+      end
+      else begin
+        race_other[index] = pending_data[index];
+        word_value[index] = pending_data[index];
+        race = 1'b1;
+      end
+    end
+    pending_valid[index] = 1'b1;
+    pending_race[index] = race;
+    pending_data[index] = request.wdata;
+    pending_writer[index] = core;
+    pending_cycle[index] = cycle;
+    return index;
+  endfunction
+
+  function automatic void forget_descriptor(descriptor_t entry);
+    for (int row = 0; row <= entry.rows - 1; row++)
+      for (int word = 0; word < 2 * entry.beats; word++)
+        for (int half = 0; half < 2; half++)
+          forget_word(half, (entry.destination + row * entry.destination_stride + word) % HALF_WORDS);
+  endfunction
+
+  function automatic void model_core_reset();
+    for (int core = 0; core < CORES; core++) begin
+      expected[core].delete();
+      granted_through[core] = cycle;
+    end
+    for (int index = 0; index < MODEL_WORDS; index++) begin
+      if (pending_valid[index]) begin
+        if (word_known[index] && !word_alt_valid[index] && !pending_race[index]) begin
+          word_alt[index] = word_value[index];
+          word_alt_valid[index] = 1'b1;
+          word_value[index] = pending_data[index];
+        end
+        else begin
+          word_known[index] = 1'b0;
+        end
+        pending_valid[index] = 1'b0;
+        pending_race[index] = 1'b0;
+      end
+    end
+    foreach (queued[i])
+      if (!queued[i].swap)
+        forget_descriptor(queued[i]);
+    queued.delete();
+    fetch_good.delete();
+    fetch_bad.delete();
+    fetch_count.delete();
+    row_width = 0;
+    ctrl_value = CTRL_RESET;
+    active_half = 0;
+    drops = 0;
+    expect_desc_error = 1'b0;
+    expect_axi_error = 1'b0;
+  endfunction
+
+  // engine model, applied once the engine is seen idle
+  function automatic void apply_transfer(descriptor_t entry, int half, ref bit consumed [int unsigned]);
+    bit aligned;
+    int fetched = 0;
+    int failed = 0;
+    int missing = 0;
+    int unsigned address;
+    logic [255:0] beat;
+    int destination;
+    aligned = entry.source[4:0] == 5'd0 && entry.source_stride[4:0] == 5'd0
+              && entry.destination % 2 == 0 && entry.destination_stride % 2 == 0;
+    for (int row = 0; row < entry.rows; row++) begin
+      for (int j = 0; j < entry.beats; j++) begin
+        address = entry.source + 32'(row) * entry.source_stride + 32'(32 * j);
+        if (fetch_count.exists(address))
+          consumed[address] = 1'b1;
+        if (fetch_good.exists(address))
+          fetched++;
+        else if (fetch_bad.exists(address))
+          failed++;
+        else
+          missing++;
+      end
+    end
+    if (!aligned) begin
+      if (fetched + failed > 0)
+        fail($sformatf("misaligned descriptor from %h was read", entry.source));
+      expect_desc_error = 1'b1;
+      return;
+    end
+    if (entry.maybe && fetched + failed == 0)
+      return;
+    if (missing > 0 && failed == 0)
+      fail($sformatf("descriptor from %h: %0d of %0d beats never read", entry.source, missing, entry.rows * entry.beats));
+    for (int row = 0; row < entry.rows; row++) begin
+      for (int j = 0; j < entry.beats; j++) begin
+        address = entry.source + 32'(row) * entry.source_stride + 32'(32 * j);
+        if (fetch_good.exists(address)) begin
+          beat = source_beat(address);
+          destination = (entry.destination + row * entry.destination_stride + 2 * j) % HALF_WORDS;
+          set_word(half, destination, beat[127:0]);
+          set_word(half, (destination + 1) % HALF_WORDS, beat[255:128]);
+        end
+      end
+    end
+  endfunction
+
+  function automatic void model_engine_idle();
+    bit consumed [int unsigned];
+    foreach (queued[i]) begin
+      if (queued[i].swap)
+        active_half = active_half ^ 1;
+      else
+        apply_transfer(queued[i], active_half ^ 1, consumed);
+    end
+    queued.delete();
+    foreach (fetch_count[address])
+      if (!consumed.exists(address))
+        fail($sformatf("beat at %h belongs to no queued descriptor", address));
+    fetch_good.delete();
+    fetch_bad.delete();
+    fetch_count.delete();
+  endfunction
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clock_low_ns = $floor(period_ns * 500.0) / 1000.0;
+    clock_high_ns = period_ns - clock_low_ns;
+    forever begin
+      #(clock_low_ns) clk = 1'b1;
+      #(clock_high_ns) clk = 1'b0;
+    end
+  end
+
+  // the fabric clock starts at an odd phase, so the two never line up
+  initial begin
+    #0.37;
+    forever #1.25 ahb_hclk = ~ahb_hclk;
+  end
+
+  // core drivers
+  always @(negedge clk) begin
+    for (int core = 0; core < CORES; core++) begin
+      if (!presenting[core] && stimulus[core].size() > 0) begin
+        if (stimulus[core][0].gap > 0) begin
+          stimulus[core][0].gap = stimulus[core][0].gap - 1;
+        end
+        else begin
+          presented[core] = presentable(stimulus[core].pop_front());
+          presenting[core] = 1'b1;
+        end
+      end
+      req_valid[core] = presenting[core];
+      if (presenting[core]) begin
+        req_write[core] = presented[core].write;
+        req_x[core] = presented[core].x;
+        req_y[core] = presented[core].y;
+        req_dx[core] = presented[core].dx;
+        req_dy[core] = presented[core].dy;
+        req_wdata[core] = presented[core].write ? presented[core].wdata : {4{$urandom}};
+      end
+      else begin
+        req_write[core] = 1'($urandom);
+        req_x[core] = 7'($urandom);
+        req_y[core] = 7'($urandom);
+        req_dx[core] = 3'($urandom);
+        req_dy[core] = 3'($urandom);
+        req_wdata[core] = {4{$urandom}};
+      end
+    end
+    axi_drive();
+  end
+
+  // reset tracking
+  function automatic void watch_reset();
+    if (!rst_n) begin
+      if (!core_in_reset) begin
+        core_in_reset = 1'b1;
+        reset_edges = 0;
+        model_core_reset();
+      end
+      reset_edges++;
+      ready_seen = 1'b0;
+      ready_late_reported = 1'b0;
+      throttle_rise_cycle = -1;
+    end
+    else begin
+      if (core_in_reset) begin
+        core_in_reset = 1'b0;
+        release_edges = 0;
+      end
+      release_edges++;
+    end
+  endfunction
+
+  // outputs are only judged from the second edge of a reset on, because the first edge still
+  // samples what the registers held before rst_n fell
+  function automatic bit reset_settled();
+    return core_in_reset && reset_edges >= 2;
+  endfunction
+
+  function automatic void check_ready();
+    int high = 0;
+    for (int core = 0; core < CORES; core++)
+      if (req_ready[core])
+        high++;
+    if (reset_settled() && high > 0)
+      fail("req_ready high during rst_n");
+    if (!core_in_reset && !ready_seen) begin
+      if (high > 0) begin
+        ready_seen = 1'b1;
+        ready_rise_cycle = cycle;
+        ready_rise_time = $realtime;
+        if (high != CORES)
+          fail($sformatf("only %0d ports raised req_ready after reset", high));
+        if (release_edges > READY_EDGES)
+          fail($sformatf("req_ready rose %0d edges after rst_n", release_edges - 1));
+      end
+      else if (release_edges > READY_EDGES && !ready_late_reported) begin
+        fail("req_ready still low 8 edges after rst_n rose");
+        ready_late_reported = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic void check_responses();
+    int count = 0;
+    int latency;
+    expectation_t entry;
+    for (int core = 0; core < CORES; core++) begin
+      if (rsp_valid[core])
+        count++;
+      if (reset_settled()) begin
+        if (rsp_valid[core] || rsp_rdata[core] != '0)
+          fail($sformatf("core %0d response output active during rst_n", core));
+        continue;
+      end
+      if (core_in_reset)
+        continue;
+      if (!rsp_valid[core]) begin
+        if (rsp_rdata[core] != '0)
+          fail($sformatf("core %0d rsp_rdata %h while rsp_valid is low", core, rsp_rdata[core]));
+        continue;
+      end
+      if (expected[core].size() == 0) begin
+        fail($sformatf("core %0d response with no read outstanding", core));
+        continue;
+      end
+      entry = expected[core].pop_front();
+      latency = int'(cycle - entry.accept_cycle);
+      if (!entry.known)
+        unknown_words++;
+      else if (entry.alt_valid)
+        either_words++;
+      else
+        checked_words++;
+      if (entry.known && rsp_rdata[core] != entry.data && !(entry.alt_valid && rsp_rdata[core] == entry.alt))
+        fail($sformatf("core %0d read accepted at cycle %0d: expected %h%s, seen %h", core, entry.accept_cycle,
+                       entry.data, entry.alt_valid ? $sformatf(" or %h", entry.alt) : "", rsp_rdata[core]));
+      if (entry.bound > 0 && latency > entry.bound)
+        fail($sformatf("core %0d read latency %0d above its bound %0d", core, latency, entry.bound));
+      if (entry.exact && latency != NOMINAL_LATENCY)
+        fail($sformatf("core %0d uncontended read latency %0d, not %0d", core, latency, NOMINAL_LATENCY));
+      if (entry.measure) begin
+        measured_reads++;
+        if (latency > latency_high)
+          latency_high = latency;
+        if (latency < latency_low)
+          latency_low = latency;
+      end
+      if (response_gap_from[core] >= 0 && int'(cycle - response_gap_from[core]) > longest_response_gap[core])
+        longest_response_gap[core] = int'(cycle - response_gap_from[core]);
+      response_gap_from[core] = cycle;
+      granted_through[core] = entry.accept_cycle;
+      last_latency[core] = latency;
+      last_response_cycle[core] = cycle;
+      response_count[core]++;
+    end
+    if (peak_on) begin
+      peak_sum = peak_sum - peak_ring[peak_cycles % PEAK_WINDOW] + count;
+      peak_ring[peak_cycles % PEAK_WINDOW] = count;
+      peak_cycles++;
+      if (peak_cycles >= PEAK_WINDOW && peak_sum > peak_best)
+        peak_best = peak_sum;
+    end
+  endfunction
+
+  function automatic void take_requests();
+    int taken [$];
+    request_t request [CORES];
+    int write_index [CORES];
+    logic [127:0] write_data [CORES];
+    for (int core = 0; core < CORES; core++) begin
+      write_index[core] = -1;
+      write_data[core] = '0;
+      if (!(req_valid[core] && req_ready[core]))
+        continue;
+      if (reset_settled())
+        fail($sformatf("core %0d request accepted during rst_n", core));
+      if (core_in_reset)
+        continue;
+      request[core] = presented[core];
+      presenting[core] = 1'b0;
+      if (accept_gap_from[core] >= 0 && int'(cycle - accept_gap_from[core]) > longest_accept_gap[core])
+        longest_accept_gap[core] = int'(cycle - accept_gap_from[core]);
+      accept_gap_from[core] = cycle;
+      if (accepted_count[core] == 0)
+        first_accept_cycle[core] = cycle;
+      accepted_count[core]++;
+      last_accept_cycle[core] = cycle;
+      taken.push_back(core);
+    end
+
+    // writes of this edge are known before the reads of this edge are looked up
+    foreach (taken[i]) begin
+      bit in_half;
+      int linear;
+      if (request[taken[i]].write) begin
+        locate(request[taken[i]], 4 + row_width, in_half, linear);
+        if (in_half) begin
+          write_index[taken[i]] = physical_index(active_half, linear, 4 + row_width);
+          write_data[taken[i]] = request[taken[i]].wdata;
+        end
+      end
+    end
+    foreach (taken[i])
+      if (!request[taken[i]].write)
+        model_read(taken[i], request[taken[i]], write_index, write_data);
+    foreach (taken[i])
+      if (request[taken[i]].write)
+        void'(model_write(taken[i], request[taken[i]]));
+  endfunction
+
+  function automatic void check_throttle();
+    if (reset_settled()) begin
+      if (throttle)
+        fail("throttle high during rst_n");
+    end
+    else if (!core_in_reset && throttle && throttle_rise_cycle < 0) begin
+      throttle_rise_cycle = cycle;
+    end
+  endfunction
+
+  // axi slave: sampled at the rising edge
+  function automatic int burst_position(int serial);
+    foreach (bursts[i])
+      if (bursts[i].serial == serial)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic void accept_burst();
+    burst_t burst;
+    int beats = int'(axi_arlen) + 1;
+    if (axi_arsize != 3'd5 || axi_arburst != 2'd1 || axi_arcache != 4'b0011 || axi_arprot != 3'b000)
+      fail($sformatf("burst attributes size %0d burst %0d cache %b prot %b", axi_arsize, axi_arburst, axi_arcache, axi_arprot));
+    if (axi_araddr[4:0] != 5'd0)
+      fail($sformatf("burst address %h not a multiple of 32", axi_araddr));
+    if (axi_arlen > 8'd63)
+      fail($sformatf("burst of %0d beats", beats));
+    if (int'(axi_araddr[11:0]) + 32 * beats > 4096)
+      fail($sformatf("burst from %h of %0d beats crosses 4 KB", axi_araddr, beats));
+    if (axi_arid != axi_expected_id)
+      fail($sformatf("burst on buffer %0d, expected buffer %0d", axi_arid, axi_expected_id));
+    foreach (bursts[i])
+      if (bursts[i].id == axi_arid)
+        fail($sformatf("second burst on buffer %0d while one is outstanding", axi_arid));
+    if (bursts.size() >= 2)
+      fail("third burst outstanding");
+    axi_expected_id = ~axi_arid;
+    burst.serial = burst_serial++;
+    burst.id = axi_arid;
+    burst.address = axi_araddr;
+    burst.beats = beats;
+    burst.sent = 0;
+    burst.accept_cycle = cycle;
+    burst.ready_cycle = cycle + axi_latency;
+    burst.error_beat = axi_burst_count == axi_error_at ? 0 : -1;
+    burst.wait_partner = axi_burst_count == axi_error_at;
+    burst.failed = 1'b0;
+    axi_burst_count++;
+    axi_total_bursts++;
+    bursts.push_back(burst);
+  endfunction
+
+  function automatic void complete_beat();
+    int position = burst_position(beat_serial);
+    int unsigned address;
+    beat_showing = 1'b0;
+    if (position < 0)
+      return;
+    address = bursts[position].address + 32'(32 * bursts[position].sent);
+    if (bursts[position].sent == bursts[position].error_beat) begin
+      bursts[position].failed = 1'b1;
+      if (!axi_error_delivered)
+        axi_error_cycle = cycle;
+      axi_error_delivered = 1'b1;
+    end
+    if (fetch_count.exists(address)) begin
+      fetch_count[address]++;
+      fail($sformatf("beat at %h read twice", address));
+    end
+    else begin
+      fetch_count[address] = 1;
+    end
+    bursts[position].sent++;
+    if (bursts[position].sent == bursts[position].beats) begin
+      for (int j = 0; j < bursts[position].beats; j++) begin
+        if (bursts[position].failed)
+          fetch_bad[bursts[position].address + 32'(32 * j)] = 1'b1;
+        else
+          fetch_good[bursts[position].address + 32'(32 * j)] = 1'b1;
+      end
+      bursts.delete(position);
+    end
+  endfunction
+
+  function automatic void axi_sample();
+    if (core_in_reset) begin
+      if (reset_settled() && (axi_arvalid || axi_rready))
+        fail($sformatf("axi_arvalid %b axi_rready %b during rst_n", axi_arvalid, axi_rready));
+      bursts.delete();
+      beat_showing = 1'b0;
+      address_waiting = 1'b0;
+      axi_burst_count = 0;
+      axi_expected_id = 1'b0;
+      axi_error_delivered = 1'b0;
+      return;
+    end
+    if (!ready_seen && axi_arvalid)
+      fail("axi_arvalid high before the core domain left reset");
+    if (ready_seen && !axi_rready)
+      fail("axi_rready low outside reset");
+
+    // address channel
+    if (address_waiting && (!axi_arvalid || axi_araddr != waiting_address || axi_arlen != waiting_length || axi_arid != waiting_id))
+      fail("read address changed or withdrawn before axi_arready");
+    // a burst presented at the edge that took the error beat was decided before it
+    if (axi_arvalid && !address_waiting && axi_error_delivered && cycle > axi_error_cycle + 1)
+      fail("new burst after an error response");
+    if (axi_arvalid && axi_arready)
+      accept_burst();
+    address_waiting = axi_arvalid && !axi_arready;
+    waiting_address = axi_araddr;
+    waiting_length = axi_arlen;
+    waiting_id = axi_arid;
+
+    // read channel
+    if (beat_showing && axi_rready)
+      complete_beat();
+  endfunction
+
+  // axi slave: driven at the falling edge
+  function automatic void axi_drive();
+    int position;
+    int unsigned address;
+    if (!rst_n) begin
+      axi_arready = 1'b0;
+      axi_rvalid = 1'b0;
+      beat_showing = 1'b0;
+      return;
+    end
+    axi_arready = !axi_block && $urandom_range(99) >= axi_stall_percent;
+    if (!beat_showing && !axi_hold && $urandom_range(99) >= axi_gap_percent) begin
+      int choices [$];
+      foreach (bursts[i]) begin
+        // in order unless interleaving, and an error burst waits for its partner so that two
+        // bursts are outstanding when it fails
+        if (!axi_interleave && i > 0)
+          break;
+        if (bursts[i].ready_cycle > cycle)
+          continue;
+        if (bursts[i].wait_partner && bursts.size() < 2 && cycle < bursts[i].accept_cycle + 400)
+          continue;
+        choices.push_back(i);
+      end
+      if (choices.size() > 0) begin
+        position = choices[0];
+        if (choices.size() > 1 && axi_turn)
+          position = choices[1];
+        axi_turn = ~axi_turn;
+        beat_serial = bursts[position].serial;
+        beat_showing = 1'b1;
+      end
+    end
+    if (beat_showing) begin
+      position = burst_position(beat_serial);
+      address = bursts[position].address + 32'(32 * bursts[position].sent);
+      axi_rvalid = 1'b1;
+      axi_rid = bursts[position].id;
+      axi_rdata = source_beat(address);
+      axi_rlast = bursts[position].sent == bursts[position].beats - 1;
+      if (bursts[position].sent == bursts[position].error_beat)
+        axi_rresp = $urandom_range(1) == 0 ? 2'b10 : 2'b11;
+      else
+        axi_rresp = axi_exokay && $urandom_range(3) == 0 ? 2'b01 : 2'b00;
+    end
+    else begin
+      axi_rvalid = 1'b0;
+      axi_rid = 1'($urandom);
+      axi_rdata = {8{$urandom}};
+      axi_rresp = 2'($urandom);
+      axi_rlast = 1'($urandom);
+    end
+  endfunction
+
+  // monitor
+  always @(posedge clk) begin
+    if (errors >= 25) begin
+      $display("BENCH FAIL %s: stopped after %0d errors", test_name, errors);
+      $finish;
+    end
+    cycle++;
+    watch_reset();
+    if (monitor_on) begin
+      check_ready();
+      check_responses();
+      take_requests();
+      axi_sample();
+      check_throttle();
+    end
+  end
+
+  // the slave must not stall or answer outside a transfer, nor during its own reset
+  bit ahb_busy = 1'b0;
+  always @(posedge ahb_hclk) begin
+    if (monitor_on && !ahb_busy && (!ahb_hreadyout || ahb_hresp))
+      fail($sformatf("ahb_hreadyout %b ahb_hresp %b with no transfer", ahb_hreadyout, ahb_hresp));
+    if (monitor_on && !ahb_hresetn && (!ahb_hreadyout || ahb_hresp))
+      fail("ahb_hreadyout low or ahb_hresp high during ahb_hresetn");
+  end
+
+  // ahb-lite master
+  task automatic ahb_idle();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_haddr = 12'($urandom);
+    ahb_hwrite = 1'($urandom);
+  endtask
+
+  task automatic bus_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input logic [2:0] size, output logic [31:0] read_data, output int response,
+                              output int waits);
+    bit error_started = 1'b0;
+    read_data = '0;
+    response = OKAY;
+    waits = 0;
+    @(negedge ahb_hclk);
+    if (!ahb_hresetn) begin
+      response = ABORTED;
+      return;
+    end
+    ahb_busy = 1'b1;
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    ahb_hburst = 3'd0;
+    ahb_hprot = 4'b0011;
+    @(posedge ahb_hclk);
+    last_address_cycle = cycle;
+    last_address_time = $realtime;
+    if (!ahb_hresetn)
+      response = ABORTED;
+    @(negedge ahb_hclk);
+    ahb_idle();
+    ahb_hwdata = write ? data : $urandom;
+    while (response == OKAY) begin
+      @(posedge ahb_hclk);
+      if (!ahb_hresetn) begin
+        response = ABORTED;
+      end
+      else if (ahb_hreadyout) begin
+        if (ahb_hresp) begin
+          response = ERROR;
+          if (!error_started)
+            fail("ERROR response without its first cycle");
+        end
+        else begin
+          read_data = ahb_hrdata;
+          if (error_started)
+            fail("ERROR response withdrawn after its first cycle");
+        end
+        break;
+      end
+      else begin
+        if (ahb_hresp)
+          error_started = 1'b1;
+        else if (error_started)
+          fail("ERROR response withdrawn after its first cycle");
+        waits++;
+        if (waits > 400) begin
+          fail($sformatf("transfer to %h never completed", address));
+          response = ABORTED;
+        end
+      end
+    end
+    @(negedge ahb_hclk);
+    ahb_hwdata = $urandom;
+    ahb_busy = 1'b0;
+  endtask
+
+  function automatic bit core_register(logic [11:0] address);
+    int word = int'(address[11:2]);
+    return word == 1 || word == 2 || word == 3 || word == 8 || word == 9 || word == 10;
+  endfunction
+
+  function automatic string response_name(int response);
+    return response == OKAY ? "OKAY" : response == ERROR ? "ERROR" : "no response";
+  endfunction
+
+  function automatic void check_waits(logic [11:0] address, int waits);
+    if (core_register(address)) begin
+      if (waits < 1 || waits > CORE_ACCESS_WAITS)
+        fail($sformatf("core-domain transfer to %h took %0d wait states", address, waits));
+    end
+    else if (waits != 0) begin
+      fail($sformatf("fabric-domain transfer to %h took %0d wait states", address, waits));
+    end
+  endfunction
+
+  // prefetch engine
+  function automatic descriptor_t transfer(int unsigned source, int unsigned stride, int rows, int beats,
+                                            int destination, int destination_stride);
+    descriptor_t entry;
+    entry.swap = 1'b0;
+    entry.source = source;
+    entry.source_stride = stride;
+    entry.rows = rows;
+    entry.beats = beats;
+    entry.destination = destination;
+    entry.destination_stride = destination_stride;
+    entry.maybe = 1'b0;
+    return entry;
+  endfunction
+
+  function automatic descriptor_t swap_marker();
+    descriptor_t entry = transfer(0, 0, 1, 1, 0, 0);
+    entry.swap = 1'b1;
+    return entry;
+  endfunction
+
+  // register and engine operations
+  task automatic do_write(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] unused;
+    int response;
+    int waits;
+    bus_transfer(1'b1, address, value, 3'd2, unused, response, waits);
+    if (response != OKAY)
+      fail($sformatf("write of %h to %h answered %s", value, address, response_name(response)));
+    else
+      check_waits(address, waits);
+  endtask
+
+  task automatic do_read(input logic [11:0] address, output logic [31:0] value);
+    int response;
+    int waits;
+    bus_transfer(1'b0, address, '0, 3'd2, value, response, waits);
+    if (response != OKAY)
+      fail($sformatf("read of %h answered %s", address, response_name(response)));
+    else
+      check_waits(address, waits);
+  endtask
+
+  task automatic do_stage(descriptor_t entry);
+    do_write(SOURCE_ADDRESS, entry.source);
+    do_write(STRIDE_ADDRESS, entry.source_stride);
+    do_write(SHAPE_ADDRESS, 32'((entry.beats - 1) << 8) | 32'(entry.rows - 1));
+    do_write(DEST_ADDRESS, 32'(entry.destination_stride << 16) | 32'(entry.destination));
+  endtask
+
+  task automatic do_push(input descriptor_t entry, output int response);
+    logic [31:0] unused;
+    int waits;
+    if (!entry.swap)
+      do_stage(entry);
+    bus_transfer(1'b1, entry.swap ? SWAP_ADDRESS : PUSH_ADDRESS, $urandom, 3'd2, unused, response, waits);
+    if (response == OKAY) begin
+      queued.push_back(entry);
+      check_waits(PUSH_ADDRESS, waits);
+    end
+  endtask
+
+  task automatic do_idle(int limit);
+    logic [31:0] status;
+    longint start = cycle;
+    forever begin
+      do_read(STATUS_ADDRESS, status);
+      if (!status[1])
+        break;
+      if (cycle - start > limit) begin
+        fail("prefetch engine still busy");
+        break;
+      end
+    end
+    model_engine_idle();
+    if (status[0] != 1'(active_half))
+      fail($sformatf("STATUS.active_half %0d, expected %0d", status[0], active_half));
+    if (status[2] != expect_desc_error)
+      fail($sformatf("STATUS.desc_error %0d, expected %0d", status[2], expect_desc_error));
+    if (status[3] != expect_axi_error)
+      fail($sformatf("STATUS.axi_error %0d, expected %0d", status[3], expect_axi_error));
+    if (status[12:8] != 5'd16)
+      fail($sformatf("STATUS shows %0d free slots with the engine idle", status[12:8]));
+  endtask
+
+  // one process carries out every operation, so that its code is not copied into each caller
+  localparam int DO_TRANSFER = 1;
+  localparam int DO_WRITE = 2;
+  localparam int DO_READ = 3;
+  localparam int DO_EXPECT = 4;
+  localparam int DO_ERROR = 5;
+  localparam int DO_STAGE = 6;
+  localparam int DO_PUSH = 7;
+  localparam int DO_IDLE = 8;
+  localparam int DO_SETTLE = 9;
+
+  int operation = 0;
+  bit operation_done = 1'b0;
+  bit operation_write;
+  logic [11:0] operation_address;
+  logic [31:0] operation_value;
+  logic [31:0] operation_mask;
+  logic [2:0] operation_size;
+  descriptor_t operation_entry;
+  logic [31:0] result_data;
+  int result_response;
+  int result_waits;
+
+  task automatic operate(int code, bit write, logic [11:0] address, logic [31:0] value, logic [31:0] mask, logic [2:0] size);
+    operation_write = write;
+    operation_address = address;
+    operation_value = value;
+    operation_mask = mask;
+    operation_size = size;
+    operation = code;
+    wait (operation_done);
+    operation = 0;
+    wait (!operation_done);
+  endtask
+
+  initial begin
+    forever begin
+      wait (operation != 0);
+      case (operation)
+        DO_TRANSFER:
+          bus_transfer(operation_write, operation_address, operation_value, operation_size, result_data, result_response, result_waits);
+        DO_WRITE:
+          do_write(operation_address, operation_value);
+        DO_READ:
+          do_read(operation_address, result_data);
+        DO_EXPECT: begin
+          do_read(operation_address, result_data);
+          if ((result_data & operation_mask) != (operation_value & operation_mask))
+            fail($sformatf("register %h reads %h, expected %h under mask %h", operation_address, result_data,
+                           operation_value, operation_mask));
+        end
+        DO_ERROR: begin
+          bus_transfer(operation_write, operation_address, operation_value, operation_size, result_data, result_response, result_waits);
+          if (result_response != ERROR)
+            fail($sformatf("%s of %h with size %0d answered %s, expected ERROR", operation_write ? "write" : "read",
+                           operation_address, operation_size, response_name(result_response)));
+        end
+        DO_STAGE:
+          do_stage(operation_entry);
+        DO_PUSH:
+          do_push(operation_entry, result_response);
+        DO_IDLE:
+          do_idle(int'(operation_value));
+        default:
+          settle_all();
+      endcase
+      operation_done = 1'b1;
+      wait (operation == 0);
+      operation_done = 1'b0;
+    end
+  end
+
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input logic [2:0] size, output logic [31:0] read_data, output int response,
+                              output int waits);
+    operate(DO_TRANSFER, write, address, data, '1, size);
+    read_data = result_data;
+    response = result_response;
+    waits = result_waits;
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] value);
+    operate(DO_WRITE, 1'b1, address, value, '1, 3'd2);
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] value);
+    operate(DO_READ, 1'b0, address, '0, '1, 3'd2);
+    value = result_data;
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask = '1);
+    operate(DO_EXPECT, 1'b0, address, value, mask, 3'd2);
+  endtask
+
+  task automatic expect_error(input bit write, input logic [11:0] address, input logic [31:0] data, input logic [2:0] size);
+    operate(DO_ERROR, write, address, data, '1, size);
+  endtask
+
+  task automatic set_row_width(int value);
+    ctrl_value[1:0] = 2'(value);
+    write_register(CTRL_ADDRESS, ctrl_value);
+    row_width = value;
+  endtask
+
+  task automatic stage(descriptor_t entry);
+    operation_entry = entry;
+    operate(DO_STAGE, 1'b1, '0, '0, '1, 3'd2);
+  endtask
+
+  task automatic push(input descriptor_t entry, output int response);
+    operation_entry = entry;
+    operate(DO_PUSH, 1'b1, '0, '0, '1, 3'd2);
+    response = result_response;
+  endtask
+
+  task automatic push_expect_okay(descriptor_t entry);
+    int response;
+    push(entry, response);
+    if (response != OKAY)
+      fail($sformatf("push of %s answered %s", entry.swap ? "a swap" : $sformatf("descriptor from %h", entry.source),
+                     response_name(response)));
+  endtask
+
+  task automatic wait_idle(int limit = 20000);
+    operate(DO_IDLE, 1'b0, '0, 32'(limit), '1, 3'd2);
+  endtask
+
+  task automatic swap_halves();
+    push_expect_okay(swap_marker());
+    wait_idle();
+  endtask
+
+  // loop bounds in the runs pass through this variable sum, so that Verilator keeps the loops
+  // rolled instead of copying their bodies, which would make the bench slow to build
+  int rolled = 0;
+
+  function automatic int rolled_count(int value);
+    return value + rolled;
+  endfunction
+
+  // core traffic
+  function automatic bit cores_idle();
+    for (int core = 0; core < rolled_count(CORES); core++)
+      if (stimulus[core].size() > 0 || presenting[core] || expected[core].size() > 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic drain(int limit = 30000);
+    longint start = cycle;
+    while (!cores_idle()) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail("core traffic did not drain");
+        break;
+      end
+    end
+    repeat (QUIET_CYCLES) @(negedge clk);
+    operate(DO_SETTLE, 1'b0, '0, '0, '1, 3'd2);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic void fill(int first, int count, int tag);
+    for (int i = 0; i < rolled_count(count); i++)
+      issue_write(i % CORES, (first + i) % HALF_WORDS, seed(tag, (first + i) % HALF_WORDS));
+  endfunction
+
+  function automatic void read_back(int first, int count);
+    for (int i = 0; i < rolled_count(count); i++)
+      issue_read(i % CORES, (first + i) % HALF_WORDS);
+  endfunction
+
+  function automatic void reset_statistics();
+    for (int core = 0; core < rolled_count(CORES); core++) begin
+      longest_accept_gap[core] = 0;
+      longest_response_gap[core] = 0;
+      accept_gap_from[core] = -1;
+      response_gap_from[core] = -1;
+    end
+  endfunction
+
+  // random traffic: core c writes the words of [0, 1024) that are c modulo 8, and reads those
+  // or the upper half, which nobody writes meanwhile
+  function automatic void mixed_traffic(int requests, int write_percent, int max_gap);
+    for (int core = 0; core < rolled_count(CORES); core++) begin
+      for (int i = 0; i < rolled_count(requests); i++) begin
+        request_t request;
+        int linear;
+        int choice = $urandom_range(99);
+        if (choice < write_percent) begin
+          linear = 8 * $urandom_range(127) + core;
+          request = make_request(1'b1, linear, seed(1000 + i, linear), 1'b1);
+        end
+        else if (choice < write_percent + 10) begin
+          request = raw_request(1'b0, $urandom_range(127), $urandom_range(127 - 68) + 68, $urandom_range(7), $urandom_range(7), '0);
+        end
+        else if (choice < 60) begin
+          linear = 8 * $urandom_range(127) + core;
+          request = make_request(1'b0, linear, '0, 1'b1);
+        end
+        else begin
+          linear = 1024 + $urandom_range(1023);
+          request = make_request(1'b0, linear, '0, 1'b1);
+        end
+        request.gap = $urandom_range(max_gap);
+        stimulus[core].push_back(request);
+      end
+    end
+  endfunction
+
+  task automatic wait_responses(int core, int count, output longint when);
+    longint start = cycle;
+    while (response_count[core] < count) begin
+      @(negedge clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("core %0d waits for response %0d", core, count));
+        break;
+      end
+    end
+    when = cycle;
+  endtask
+
+  task automatic wait_throttle(bit value, int limit, string what);
+    longint start = cycle;
+    while (throttle !== value) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("throttle not %0d within %0d cycles %s", value, limit, what));
+        break;
+      end
+    end
+  endtask
+
+  function automatic request_t timed(request_t request, bit exact, int bound = 0, int gap = 0);
+    request.exact = exact;
+    request.measure = exact;
+    request.bound = bound;
+    request.gap = gap;
+    return request;
+  endfunction
+
+  // start of every run
+  task automatic start_up(bit early_requests);
+    rst_n = 1'b0;
+    ahb_hresetn = 1'b0;
+    for (int core = 0; core < rolled_count(CORES); core++) begin
+      presenting[core] = 1'b0;
+      granted_through[core] = 0;
+      accepted_count[core] = 0;
+      response_count[core] = 0;
+      first_accept_cycle[core] = 0;
+      last_accept_cycle[core] = 0;
+      last_response_cycle[core] = 0;
+      last_latency[core] = 0;
+      longest_accept_gap[core] = 0;
+      longest_response_gap[core] = 0;
+      accept_gap_from[core] = -1;
+      response_gap_from[core] = -1;
+      req_valid[core] = 1'b0;
+    end
+    for (int index = 0; index < rolled_count(MODEL_WORDS); index++) begin
+      word_value[index] = '0;
+      word_alt[index] = '0;
+      word_known[index] = 1'b0;
+      word_alt_valid[index] = 1'b0;
+      pending_valid[index] = 1'b0;
+      pending_race[index] = 1'b0;
+      pending_data[index] = '0;
+      race_other[index] = '0;
+      pending_writer[index] = 0;
+      pending_cycle[index] = 0;
+    end
+    for (int i = 0; i < rolled_count(PEAK_WINDOW); i++)
+      peak_ring[i] = 0;
+    gstm_sensor_env::temperature = 8'd40;
+    repeat (8) @(negedge clk);
+    monitor_on = 1'b1;
+
+    // requests presented while reset is still asserted
+    if (early_requests) begin
+      for (int core = 0; core < rolled_count(CORES); core++) begin
+        if (core < 4) begin
+          issue_write(core, 8 * core, seed(7, core));
+          issue(core, timed(make_request(1'b0, 8 * core, '0, 1'b1), 1'b1));
+        end
+        else begin
+          issue(core, timed(make_request(1'b0, 8 * core, '0, 1'b1), 1'b1));
+        end
+      end
+    end
+    repeat (8) @(negedge clk);
+    @(negedge ahb_hclk);
+    ahb_hresetn = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    while (!ready_seen)
+      @(negedge clk);
+    repeat (4) @(negedge ahb_hclk);
+  endtask
+
+  // a core reset asserted away from the clock edges and released at a falling edge
+  task automatic core_reset(int edges);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    repeat (edges) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_ready();
+    longint start = cycle;
+    while (!ready_seen && cycle - start < 100)
+      @(negedge clk);
+  endtask
+
+  // ahb_hresetn pulse, then the master waits for the third rising edge
+  task automatic fabric_reset(int edges);
+    ahb_hresetn = 1'b0;
+    ahb_idle();
+    repeat (edges) @(posedge ahb_hclk);
+    @(negedge ahb_hclk);
+    ahb_hresetn = 1'b1;
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    fill(0, HALF_WORDS, 1);
+    drain();
+
+    // every core at every bank, eight banks at each edge
+    for (int step = 0; step < rolled_count(BANKS); step++)
+      for (int core = 0; core < rolled_count(CORES); core++)
+        issue(core, timed(make_request(1'b0, word_in_bank((2 * core + step) % BANKS, $urandom_range(127)), '0, 1'b1), 1'b1));
+    drain();
+
+    // sustained reads in eight banks, with every fourth edge one merged word
+    peak_on = 1'b1;
+    for (int step = 0; step < rolled_count(256); step++) begin
+      int shared = $urandom_range(HALF_WORDS - 1);
+      for (int core = 0; core < rolled_count(CORES); core++) begin
+        if (step % 4 == 3)
+          issue(core, timed(make_request(1'b0, shared, '0, 1'b1), 1'b1));
+        else
+          issue(core, timed(make_request(1'b0, word_in_bank((2 * core + step) % BANKS, $urandom_range(127)), '0, 1'b1), 1'b1));
+      end
+    end
+    drain();
+    peak_on = 1'b0;
+    $display("FIGURE peak_reads_per_cycle %0.2f", real'(peak_best) / PEAK_WINDOW);
+    $display("FIGURE read_latency_cycles %0d", latency_high);
+    if (measured_reads == 0)
+      fail("no uncontended read was measured");
+    if (peak_best < CORES * PEAK_WINDOW)
+      fail($sformatf("peak of %0.2f reads per cycle, below eight", real'(peak_best) / PEAK_WINDOW));
+    if (latency_high > LATENCY_LIMIT)
+      fail($sformatf("uncontended read latency %0d above %0d", latency_high, LATENCY_LIMIT));
+
+    // mixed traffic while the engine fills the idle half
+    axi_latency = 6;
+    axi_gap_percent = 10;
+    axi_stall_percent = 20;
+    axi_interleave = 1'b1;
+    mixed_traffic(600, 35, 2);
+    for (int k = 0; k < rolled_count(6); k++)
+      push_expect_okay(transfer(32'h4000_0000 + 32'(k) * 32'h0001_0000, 32'h200, 8, 8, 128 * k, 16));
+    drain();
+    wait_idle();
+    swap_halves();
+    read_back(0, 768);
+    drain();
+  endtask
+
+  function automatic request_t outside_write(int width_code, int k, logic [63:0] data);
+    int last_column = (1 << (4 + width_code)) - 1;
+    int last_row = (HALF_WORDS >> (4 + width_code)) - 1;
+    case (k % 8)
+      0: return raw_request(1'b1, last_column, $urandom_range(last_row), 1 + $urandom_range(2), 0, data);
+      1: return raw_request(1'b1, $urandom_range(3), $urandom_range(last_row), -4, 0, data);
+      2: return raw_request(1'b1, $urandom_range(last_column), last_row, 0, 1 + $urandom_range(2), data);
+      3: return raw_request(1'b1, $urandom_range(last_column), $urandom_range(3), 0, -4, data);
+      4: return raw_request(1'b1, 0, 0, -1, -1, data);
+      5: return raw_request(1'b1, last_column, last_row, 3, 3, data);
+      6: return width_code < 3 ? raw_request(1'b1, last_column + 1 + $urandom_range(126 - last_column), 0, $urandom_range(3), 0, data)
+                               : raw_request(1'b1, 127, 5, 1 + $urandom_range(2), 0, data);
+      default: return width_code > 0 ? raw_request(1'b1, 3, last_row + 1 + $urandom_range(126 - last_row), 0, $urandom_range(3), data)
+                                     : raw_request(1'b1, 3, 127, 0, 1 + $urandom_range(2), data);
+    endcase
+  endfunction
+
+  task automatic run_clamp();
+    int columns [6];
+    int rows [5];
+    int column_offsets [5] = '{-4, -1, 0, 1, 3};
+    int row_offsets [3] = '{-4, 0, 3};
+    int core;
+    int last_column;
+    int last_row;
+    fill(0, HALF_WORDS, 2);
+    drain();
+    for (int width_code = 0; width_code < rolled_count(4); width_code++) begin
+      last_column = (1 << (4 + width_code)) - 1;
+      last_row = (HALF_WORDS >> (4 + width_code)) - 1;
+      columns = '{0, 1, 3, last_column - 3, last_column, 127};
+      rows = '{0, 2, last_row - 2, last_row, 127};
+      set_row_width(width_code);
+
+      // halo reads across the four edges and the corners
+      core = 0;
+      for (int i = 0; i < rolled_count(6); i++)
+        for (int j = 0; j < rolled_count(5); j++)
+          for (int k = 0; k < rolled_count(5); k++)
+            for (int m = 0; m < rolled_count(3); m++) begin
+              issue(core, raw_request(1'b0, columns[i], rows[j], column_offsets[k], row_offsets[m], '0));
+              core = (core + 1) % CORES;
+            end
+      for (int i = 0; i < rolled_count(64); i++)
+        issue(i % CORES, raw_request(1'b0, $urandom_range(127), $urandom_range(127), $urandom_range(7), $urandom_range(7), '0));
+      drain();
+
+      // writes outside the half from all eight cores at one edge, then writes onto the corners
+      for (int round = 0; round < rolled_count(2); round++)
+        for (core = 0; core < CORES; core++)
+          issue(core, outside_write(width_code, core + round, seed(200 + width_code, core)));
+      issue(0, raw_request(1'b1, last_column - 3, 0, 3, 0, seed(210 + width_code, 0)));
+      issue(1, raw_request(1'b1, 0, 4, 0, -4, seed(210 + width_code, 1)));
+      issue(2, raw_request(1'b1, 4, last_row - 2, -4, 2, seed(210 + width_code, 2)));
+      issue(3, raw_request(1'b1, last_column, last_row, 0, 0, seed(210 + width_code, 3)));
+      drain();
+
+      // every edge word
+      core = 0;
+      for (int column = 0; column <= rolled_count(last_column); column++) begin
+        issue(core, raw_request(1'b0, column, 0, 0, 0, '0));
+        issue((core + 1) % CORES, raw_request(1'b0, column, last_row, 0, 0, '0));
+        core = (core + 2) % CORES;
+      end
+      for (int row = 0; row <= rolled_count(last_row); row++) begin
+        issue(core, raw_request(1'b0, 0, row, 0, 0, '0));
+        issue((core + 1) % CORES, raw_request(1'b0, last_column, row, 0, 0, '0));
+        core = (core + 2) % CORES;
+      end
+      drain();
+
+      expect_register(DROPS_ADDRESS, 32'(drops));
+      write_register(DROPS_ADDRESS, $urandom);
+      drops = 0;
+      expect_register(DROPS_ADDRESS, 32'd0);
+    end
+    set_row_width(0);
+  endtask
+
+  task automatic run_merge_aging();
+    int bank;
+    int word;
+    int word_a;
+    int word_b;
+    int reader_word;
+    int base;
+    longint first;
+    longint last;
+    request_t request;
+    fill(0, HALF_WORDS, 3);
+    drain();
+
+    // all eight cores on one word
+    for (int step = 0; step < rolled_count(16); step++) begin
+      word = $urandom_range(HALF_WORDS - 1);
+      for (int core = 0; core < rolled_count(CORES); core++)
+        issue(core, timed(make_request(1'b0, word, '0, 1'b1), 1'b1));
+    end
+    drain();
+
+    // two merged groups at one bank are served on consecutive edges
+    for (int step = 0; step < rolled_count(6); step++) begin
+      bank = $urandom_range(BANKS - 1);
+      word_a = word_in_bank(bank, $urandom_range(63));
+      word_b = word_in_bank(bank, 64 + $urandom_range(63));
+      for (int core = 0; core < rolled_count(CORES); core++)
+        issue_read(core, core < 4 ? word_a : word_b);
+      drain();
+      for (int core = 1; core < rolled_count(CORES); core++)
+        if (last_latency[core] != last_latency[core < 4 ? 0 : 4])
+          fail($sformatf("merged read of core %0d returned after %0d cycles, its group after %0d", core,
+                         last_latency[core], last_latency[core < 4 ? 0 : 4]));
+      if ((last_latency[0] < last_latency[4] ? last_latency[0] : last_latency[4]) != NOMINAL_LATENCY
+          || (last_latency[0] - last_latency[4] != 1 && last_latency[4] - last_latency[0] != 1))
+        fail($sformatf("two merged groups at bank %0d returned after %0d and %0d cycles", bank, last_latency[0], last_latency[4]));
+    end
+
+    // a read and a write of one word at one edge: the read goes first
+    for (int step = 0; step < rolled_count(4); step++) begin
+      word = $urandom_range(HALF_WORDS - 1);
+      request = timed(make_request(1'b0, word, '0, 1'b1), 1'b1);
+      request.strict = 1'b1;
+      issue(step, request);
+      issue(step + 4, make_request(1'b1, word, seed(30 + step, word), 1'b1));
+      drain();
+      issue_read((step + 2) % CORES, word);
+      drain();
+    end
+
+    // seven merged reads and a write of the same word
+    word = $urandom_range(HALF_WORDS - 1);
+    for (int core = 0; core < rolled_count(CORES - 1); core++) begin
+      request = timed(make_request(1'b0, word, '0, 1'b1), 1'b1);
+      request.strict = 1'b1;
+      issue(core, request);
+    end
+    issue(7, make_request(1'b1, word, seed(35, word), 1'b1));
+    drain();
+    issue_read(3, word);
+    drain();
+
+    // two writes of one word: one of the two survives whole
+    word = $urandom_range(HALF_WORDS - 1);
+    issue(2, make_request(1'b1, word, seed(36, word), 1'b1));
+    issue(3, make_request(1'b1, word, seed(37, word), 1'b1));
+    drain();
+    issue_read(4, word);
+    drain();
+
+    // five writers and one reader at bank 0
+    reader_word = word_in_bank(0, 100);
+    for (int writer = 0; writer < rolled_count(5); writer++)
+      for (int k = 0; k < rolled_count(150); k++)
+        issue_write(writer, word_in_bank(0, 8 * writer + k % 8), seed(50 + writer, k));
+    for (int k = 0; k < rolled_count(20); k++)
+      issue(5, timed(make_request(1'b0, reader_word, '0, 1'b1), 1'b0, NOMINAL_LATENCY + 1, 16));
+    for (int k = 0; k < rolled_count(100); k++)
+      issue_read(5, reader_word);
+    base = response_count[5];
+    wait_responses(5, base + 21, first);
+    wait_responses(5, base + 120, last);
+    if (last - first > 99 * 5 / 4 + 4)
+      fail($sformatf("99 reads under write pressure took %0d cycles, above four reads in five", last - first));
+    drain();
+    for (int writer = 0; writer < rolled_count(5); writer++)
+      for (int k = 0; k < rolled_count(8); k++)
+        issue_read(7, word_in_bank(0, 8 * writer + k));
+    drain();
+
+    // seven writers, the prefetch writer and one reader at bank 0
+    axi_latency = 1;
+    for (int writer = 0; writer < rolled_count(7); writer++)
+      for (int k = 0; k < rolled_count(80); k++)
+        issue_write(writer, word_in_bank(0, 8 * writer + k % 8), seed(60 + writer, k));
+    for (int k = 0; k < rolled_count(24); k++)
+      issue(7, timed(make_request(1'b0, reader_word, '0, 1'b1), 1'b0, NOMINAL_LATENCY + 1, 16));
+    for (int k = 0; k < rolled_count(60); k++)
+      issue_read(7, reader_word);
+    base = response_count[7];
+    push_expect_okay(transfer(32'h5000_0000, 32'h20, 8, 1, 0, 34));
+    push_expect_okay(transfer(32'h5001_0000, 32'h20, 8, 1, 256, 34));
+    wait_responses(7, base + 25, first);
+    wait_responses(7, base + 84, last);
+    if (last - first > 59 * 5 / 4 + 4)
+      fail($sformatf("59 reads under write pressure took %0d cycles, above four reads in five", last - first));
+    drain();
+    wait_idle();
+    for (int writer = 0; writer < rolled_count(7); writer++)
+      for (int k = 0; k < rolled_count(8); k++)
+        issue_read(7, word_in_bank(0, 8 * writer + k));
+    drain();
+    swap_halves();
+    for (int row = 0; row < rolled_count(8); row++) begin
+      issue_read(row % CORES, 34 * row);
+      issue_read((row + 1) % CORES, 34 * row + 1);
+      issue_read((row + 2) % CORES, 256 + 34 * row);
+      issue_read((row + 3) % CORES, 256 + 34 * row + 1);
+    end
+    drain();
+    swap_halves();
+
+    // eight readers of one bank take turns
+    reset_statistics();
+    for (int core = 0; core < rolled_count(CORES); core++)
+      for (int k = 0; k < rolled_count(40); k++)
+        issue_read(core, word_in_bank(5, 8 * core + k % 8));
+    drain();
+    for (int core = 0; core < rolled_count(CORES); core++)
+      if (longest_response_gap[core] > READ_WAIT_LIMIT + 1)
+        fail($sformatf("core %0d waited %0d cycles between reads of a shared bank", core, longest_response_gap[core]));
+
+    // eight writers of one bank take turns
+    reset_statistics();
+    for (int core = 0; core < rolled_count(CORES); core++)
+      for (int k = 0; k < rolled_count(32); k++)
+        issue_write(core, word_in_bank(9, 8 * core + k % 8), seed(70 + core, k));
+    drain();
+    for (int core = 0; core < rolled_count(CORES); core++)
+      if (longest_accept_gap[core] > READ_WAIT_LIMIT + 1)
+        fail($sformatf("core %0d waited %0d cycles between writes to a shared bank", core, longest_accept_gap[core]));
+    for (int core = 0; core < rolled_count(CORES); core++)
+      for (int k = 0; k < rolled_count(8); k++)
+        issue_read((core + 1) % CORES, word_in_bank(9, 8 * core + k));
+    drain();
+  endtask
+
+  task automatic run_partitions();
+    int bank;
+    fill(0, HALF_WORDS, 4);
+    drain();
+
+    // consecutive reads of each core alternate between distant partitions
+    for (int step = 0; step < rolled_count(64); step++)
+      for (int core = 0; core < rolled_count(CORES); core++) begin
+        bank = step % 2 == 0 ? core : (core + 12) % BANKS;
+        issue(core, timed(make_request(1'b0, word_in_bank(bank, $urandom_range(127)), '0, 1'b1), 1'b1));
+      end
+    drain();
+
+    // the same with idle cycles between
+    for (int step = 0; step < rolled_count(48); step++)
+      for (int core = 0; core < rolled_count(CORES); core++) begin
+        bank = step % 2 == 0 ? (core + 8) % BANKS : (core + 4) % BANKS;
+        issue(core, timed(make_request(1'b0, word_in_bank(bank, $urandom_range(127)), '0, 1'b1), 1'b1, 0, step % 3));
+      end
+    drain();
+
+    // alternating columns of one partition
+    for (int step = 0; step < rolled_count(48); step++)
+      for (int core = 0; core < rolled_count(CORES); core++) begin
+        bank = 4 * (core % 4) + (step % 2 == 0 ? 0 : 2) + core / 4;
+        issue(core, timed(make_request(1'b0, word_in_bank(bank, $urandom_range(127)), '0, 1'b1), 1'b1));
+      end
+    drain();
+
+    // reads around writes in other partitions
+    for (int step = 0; step < rolled_count(48); step++)
+      for (int core = 0; core < rolled_count(CORES); core++) begin
+        bank = (core + 4 * (step % 4)) % BANKS;
+        if (step % 3 == 1)
+          issue_write(core, word_in_bank(bank, 64 + step), seed(90 + core, step));
+        else
+          issue(core, timed(make_request(1'b0, word_in_bank(bank, $urandom_range(63)), '0, 1'b1), 1'b1));
+      end
+    drain();
+    for (int step = 0; step < rolled_count(48); step++)
+      if (step % 3 == 1)
+        for (int core = 0; core < rolled_count(CORES); core++)
+          issue_read(core, word_in_bank((core + 4 * (step % 4)) % BANKS, 64 + step));
+    drain();
+  endtask
+
+  task automatic run_prefetch();
+    logic [31:0] status;
+    longint start;
+    int bursts_seen;
+    fill(0, HALF_WORDS, 5);
+    drain();
+    swap_halves();
+
+    // descriptors at their limits, rows across 4 KB, a tile that wraps, and misaligned ones
+    axi_latency = 3;
+    axi_gap_percent = 20;
+    axi_stall_percent = 30;
+    axi_interleave = 1'b1;
+    axi_exokay = 1'b1;
+    push_expect_okay(transfer(32'h1000_0000, 32'h400, 4, 8, 0, 16));
+    push_expect_okay(transfer(32'h1400_0010, 32'h400, 2, 2, 1500, 16));
+    push_expect_okay(transfer(32'h1002_0C00, 32'h1000, 2, 64, 128, 128));
+    push_expect_okay(transfer(32'h1500_0000, 32'h30, 2, 2, 1540, 16));
+    push_expect_okay(transfer(32'h1100_0000, 32'h80, 3, 4, 2040, 8));
+    push_expect_okay(transfer(32'h1600_0000, 32'h40, 2, 2, 1581, 16));
+    push_expect_okay(transfer(32'h1200_0000, 32'hF_FFE0, 2, 1, 1000, 2046));
+    push_expect_okay(transfer(32'h1700_0000, 32'h40, 2, 2, 1600, 15));
+    axi_hold = 1'b1;
+    push_expect_okay(transfer(32'h1300_0000, 32'h20, 128, 1, 1024, 2));
+    read_register(STATUS_ADDRESS, status);
+    if (!status[1])
+      fail("STATUS.busy low with a burst held");
+    axi_hold = 1'b0;
+    wait_idle();
+
+    // error bits clear only where a one is written
+    write_register(STATUS_ADDRESS, 32'h0000_0003);
+    expect_register(STATUS_ADDRESS, 32'h0000_1004 | 32'(active_half), 32'h0000_1F0F);
+    write_register(STATUS_ADDRESS, 32'h0000_0008);
+    expect_register(STATUS_ADDRESS, 32'h0000_1004 | 32'(active_half), 32'h0000_1F0F);
+    write_register(STATUS_ADDRESS, 32'h0000_0004);
+    expect_desc_error = 1'b0;
+    expect_register(STATUS_ADDRESS, 32'h0000_1000 | 32'(active_half), 32'h0000_1F0F);
+    swap_halves();
+    read_back(0, HALF_WORDS);
+    drain();
+
+    // an error beat with two bursts outstanding
+    swap_halves();
+    axi_latency = 4;
+    axi_interleave = 1'b0;
+    axi_gap_percent = 0;
+    axi_stall_percent = 0;
+    axi_exokay = 1'b0;
+    axi_error_at = axi_burst_count + 2;
+    push_expect_okay(transfer(32'h1800_0000, 32'h40, 6, 2, 1700, 4));
+    push_expect_okay(transfer(32'h1900_0000, 32'h40, 2, 2, 1760, 4));
+    start = cycle;
+    do
+      read_register(STATUS_ADDRESS, status);
+    while (!status[3] && cycle - start < 5000);
+    if (!status[3])
+      fail("STATUS.axi_error not set after an error response");
+    if (!status[1])
+      fail("STATUS.busy low while the engine holds a queued descriptor");
+    bursts_seen = axi_total_bursts;
+    wait_cycles(100);
+    if (axi_total_bursts != bursts_seen)
+      fail("the engine issued bursts while stopped by an error");
+    expect_axi_error = 1'b1;
+    expect_register(STATUS_ADDRESS, 32'h0000_0008, 32'h0000_0008);
+    axi_error_at = -1;
+    axi_error_delivered = 1'b0;
+    expect_axi_error = 1'b0;
+    write_register(STATUS_ADDRESS, 32'h0000_0008);
+    wait_idle();
+    swap_halves();
+    read_back(1696, 80);
+    drain();
+  endtask
+
+  task automatic run_swap();
+    int source;
+    int rows;
+    int beats;
+    int base [CORES];
+    bit all_taken;
+    longint start;
+    fill(0, 512, 10);
+    drain();
+    swap_halves();
+    fill(0, 512, 11);
+    drain();
+
+    // descriptor, swap and descriptor with the engine busy, at short and long latency
+    for (int round = 0; round < rolled_count(2); round++) begin
+      axi_latency = round == 0 ? 2 : 60;
+      rows = round == 0 ? 16 : 4;
+      beats = round == 0 ? 8 : 4;
+      source = 32'h0010_0000 * (round + 1);
+      push_expect_okay(transfer(source, 32'h100, rows, beats, 256 * round, 16));
+      push_expect_okay(swap_marker());
+      push_expect_okay(transfer(source + 32'h0080_0000, 32'h100, rows, beats, 256 * round, 16));
+      wait_idle();
+      read_back(0, 512);
+      drain();
+      swap_halves();
+      read_back(0, 512);
+      drain();
+    end
+
+    // reader words of bank 0 that hold the same data in both halves
+    for (int k = 64; k < rolled_count(96); k++)
+      issue_write(k % CORES, word_in_bank(0, k), seed(20, k));
+    drain();
+    swap_halves();
+    for (int k = 64; k < rolled_count(96); k++)
+      issue_write(k % CORES, word_in_bank(0, k), seed(20, k));
+    drain();
+    swap_halves();
+
+    // writes held at bank 0 across a swap: fillers, then a word of the next tile, then one in a skid buffer
+    axi_latency = 1;
+    axi_hold = 1'b1;
+    push_expect_okay(transfer(32'h0100_0000, 32'h40, 1, 2, 1028, 16));
+    push_expect_okay(swap_marker());
+    push_expect_okay(transfer(32'h0200_0000, 32'h20, 4, 1, 0, 34));
+    for (int core = 4; core < rolled_count(CORES); core++)
+      for (int k = 0; k < rolled_count(48); k++)
+        issue_read(core, word_in_bank(0, 64 + (8 * core + k) % 32));
+    wait_cycles(6);
+    for (int core = 0; core < rolled_count(4); core++) begin
+      base[core] = accepted_count[core];
+      issue_write(core, word_in_bank(0, 24 + 2 * core), seed(30, core));
+      issue_write(core, word_in_bank(0, 25 + 2 * core), seed(31, core));
+      issue_write(core, 34 * core, seed(32, core));
+      issue_write(core, word_in_bank(0, 20 + core), seed(33, core));
+    end
+    start = cycle;
+    do begin
+      @(negedge clk);
+      all_taken = 1'b1;
+      for (int core = 0; core < rolled_count(4); core++)
+        if (accepted_count[core] < base[core] + 4)
+          all_taken = 1'b0;
+    end while (!all_taken && cycle - start < 1000);
+    axi_hold = 1'b0;
+    drain();
+    wait_idle();
+
+    // the old half holds the tile over the held writes, the new half is untouched
+    swap_halves();
+    for (int core = 0; core < rolled_count(4); core++) begin
+      issue_read(core, 34 * core);
+      issue_read(core, 34 * core + 1);
+      issue_read(core, word_in_bank(0, 20 + core));
+      issue_read(core, word_in_bank(0, 24 + 2 * core));
+      issue_read(core, word_in_bank(0, 25 + 2 * core));
+    end
+    read_back(1028, 4);
+    drain();
+    swap_halves();
+    for (int core = 0; core < rolled_count(4); core++) begin
+      issue_read(core + 4, 34 * core);
+      issue_read(core + 4, word_in_bank(0, 20 + core));
+      issue_read(core + 4, word_in_bank(0, 24 + 2 * core));
+    end
+    read_back(1028, 4);
+    drain();
+  endtask
+
+  // polls TEMP after a reset: throttle must stay low until a code has arrived
+  task automatic check_first_code(bit alarm);
+    logic [31:0] value;
+    int response;
+    int waits;
+    forever begin
+      ahb_transfer(1'b0, TEMP_ADDRESS, '0, 3'd2, value, response, waits);
+      if (response != OKAY)
+        continue;
+      if (value[8])
+        break;
+      if (throttle_rise_cycle >= 0 && throttle_rise_cycle < last_address_cycle)
+        fail("throttle rose before the first temperature code after reset");
+      if (last_address_cycle > ready_rise_cycle + FIRST_CODE_DELAY + 4) begin
+        fail("no temperature code within 320 cycles of req_ready rising");
+        break;
+      end
+    end
+    if (value[7:0] != gstm_sensor_env::temperature || value[9] != alarm)
+      fail($sformatf("TEMP %h after the first code, expected code %0d and alarm %0d", value, gstm_sensor_env::temperature, alarm));
+    if (alarm)
+      wait_throttle(1'b1, int'(ready_rise_cycle + FIRST_CODE_DELAY + THROTTLE_DELAY - cycle), "after the first code");
+  endtask
+
+  // a core-domain register answers ERROR until the fabric side sees the core domain again
+  task automatic wait_core_seen();
+    logic [31:0] value;
+    int response;
+    int waits;
+    forever begin
+      ahb_transfer(1'b0, CTRL_ADDRESS, '0, 3'd2, value, response, waits);
+      if (response == OKAY)
+        break;
+      if (ready_seen && last_address_time > ready_rise_time + (CORE_SEEN_HCLK + 1) * 2.5) begin
+        fail("core-domain register still answers ERROR after the core domain left reset");
+        break;
+      end
+    end
+    if (value != CTRL_RESET)
+      fail($sformatf("CTRL %h after rst_n, expected %h", value, CTRL_RESET));
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] unused;
+    int response;
+    int waits;
+    int bursts_seen;
+    longint start;
+
+    // the first requests were presented throughout reset
+    for (int core = 0; core < rolled_count(CORES); core++)
+      if (first_accept_cycle[core] != ready_rise_cycle)
+        fail($sformatf("core %0d first request accepted at cycle %0d, req_ready rose at %0d", core,
+                       first_accept_cycle[core], ready_rise_cycle));
+    gstm_sensor_env::temperature = 8'd120;
+    drain();
+    check_first_code(1'b1);
+
+    // rst_n in mid-traffic with two bursts outstanding
+    set_row_width(1);
+    fill(0, 1024, 61);
+    drain();
+    axi_latency = 150;
+    push_expect_okay(transfer(32'h2000_0000, 32'h100, 8, 8, 1024, 16));
+    mixed_traffic(400, 30, 1);
+    start = cycle;
+    while (bursts.size() < 2 && cycle - start < 3000)
+      @(negedge clk);
+    if (bursts.size() < 2)
+      fail("two bursts never outstanding");
+    fork
+      core_reset(40);
+      begin
+        wait (!rst_n);
+        for (int core = 0; core < rolled_count(CORES); core++) begin
+          stimulus[core].delete();
+          if (!presenting[core])
+            issue_read(core, 1024 + 8 * core);
+        end
+        wait_cycles(12);
+        expect_error(1'b0, CTRL_ADDRESS, '0, 3'd2);
+        expect_register(ID_ADDRESS, ID_VALUE);
+        expect_register(SOURCE_ADDRESS, 32'h2000_0000);
+      end
+    join
+    wait_ready();
+    wait_cycles(2);
+    for (int core = 0; core < rolled_count(CORES); core++)
+      if (presenting[core] || last_accept_cycle[core] != ready_rise_cycle)
+        fail($sformatf("core %0d request held through reset not accepted when req_ready rose", core));
+    wait_core_seen();
+    expect_register(STATUS_ADDRESS, STATUS_RESET);
+    check_first_code(1'b1);
+    drain();
+    expect_register(DROPS_ADDRESS, 32'(drops));
+
+    // a new descriptor after the reset reads fresh beats
+    axi_latency = 3;
+    push_expect_okay(transfer(32'h2100_0000, 32'h100, 4, 4, 512, 16));
+    wait_idle();
+    swap_halves();
+    read_back(512, 64);
+    drain();
+    swap_halves();
+
+    // rst_n during a core-domain write
+    fork
+      begin
+        ahb_transfer(1'b1, CTRL_ADDRESS, 32'h0055_0102, 3'd2, unused, response, waits);
+        if (response != ERROR)
+          fail($sformatf("CTRL write cut by rst_n answered %s", response_name(response)));
+      end
+      begin
+        wait (ahb_htrans == 2'b10);
+        @(posedge ahb_hclk);
+        #1.0;
+        rst_n = 1'b0;
+        repeat (12) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+    wait_ready();
+    wait_core_seen();
+    check_first_code(1'b1);
+
+    // rst_n during a push
+    stage(transfer(32'h2200_0000, 32'h100, 2, 2, 700, 16));
+    bursts_seen = axi_total_bursts;
+    fork
+      begin
+        ahb_transfer(1'b1, PUSH_ADDRESS, $urandom, 3'd2, unused, response, waits);
+        if (response != ERROR)
+          fail($sformatf("push cut by rst_n answered %s", response_name(response)));
+      end
+      begin
+        wait (ahb_htrans == 2'b10);
+        @(posedge ahb_hclk);
+        #1.0;
+        rst_n = 1'b0;
+        repeat (12) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+    wait_ready();
+    wait_core_seen();
+    expect_register(STATUS_ADDRESS, STATUS_RESET);
+    wait_cycles(200);
+    if (axi_total_bursts != bursts_seen)
+      fail("a push cut by rst_n was performed");
+    expect_register(SOURCE_ADDRESS, 32'h2200_0000);
+
+    // the alarm follows the temperature again
+    check_first_code(1'b1);
+    gstm_sensor_env::temperature = 8'd100;
+    wait_throttle(1'b0, THROTTLE_DELAY, "after the temperature fell below trip");
+  endtask
+
+  task automatic run_fabric_reset();
+    logic [31:0] value;
+    logic [31:0] unused;
+    int response;
+    int waits;
+    int accepted_before;
+    int accepted_after;
+    descriptor_t entry;
+    fill(0, HALF_WORDS, 80);
+    drain();
+    axi_latency = 8;
+    axi_gap_percent = 10;
+    mixed_traffic(500, 30, 1);
+    push_expect_okay(transfer(32'h3000_0000, 32'h200, 16, 8, 0, 16));
+
+    // ahb_hresetn during a core-domain write, with core traffic and prefetch running
+    accepted_before = 0;
+    for (int core = 0; core < rolled_count(CORES); core++)
+      accepted_before += accepted_count[core];
+    fork
+      ahb_transfer(1'b1, CTRL_ADDRESS, {ctrl_value[31:24], 8'h50, ctrl_value[15:0]}, 3'd2, unused, response, waits);
+      begin
+        wait (ahb_htrans == 2'b10);
+        @(posedge ahb_hclk);
+        #1.0;
+        fabric_reset(6);
+      end
+    join
+    accepted_after = 0;
+    for (int core = 0; core < rolled_count(CORES); core++)
+      accepted_after += accepted_count[core];
+    if (accepted_after == accepted_before)
+      fail("core traffic stopped during ahb_hresetn");
+
+    // a fabric-domain register at the third edge
+    repeat (2) @(posedge ahb_hclk);
+    ahb_transfer(1'b0, ID_ADDRESS, '0, 3'd2, value, response, waits);
+    if (response != OKAY || waits != 0 || value != ID_VALUE)
+      fail($sformatf("ID at the third edge after ahb_hresetn: %s, %0d wait states, %h", response_name(response), waits, value));
+    read_register(CTRL_ADDRESS, value);
+    if ((value & 32'hFF00_FFFF) != (ctrl_value & 32'hFF00_FFFF) || (value[23:16] != ctrl_value[23:16] && value[23:16] != 8'h50))
+      fail($sformatf("CTRL %h after a write cut by ahb_hresetn, expected %h or trip 50", value, ctrl_value));
+    ctrl_value = value;
+
+    // ahb_hresetn during a push
+    entry = transfer(32'h3100_0000, 32'h40, 2, 2, 600, 8);
+    stage(entry);
+    fork
+      ahb_transfer(1'b1, PUSH_ADDRESS, $urandom, 3'd2, unused, response, waits);
+      begin
+        wait (ahb_htrans == 2'b10);
+        @(posedge ahb_hclk);
+        #1.0;
+        fabric_reset(5);
+      end
+    join
+    if (response == ERROR)
+      fail("push cut by ahb_hresetn answered ERROR");
+    entry.maybe = response != OKAY;
+    queued.push_back(entry);
+
+    // a core-domain register at the third edge
+    repeat (2) @(posedge ahb_hclk);
+    ahb_transfer(1'b1, CTRL_ADDRESS, {ctrl_value[31:24], 8'h66, ctrl_value[15:0]}, 3'd2, unused, response, waits);
+    if (response != OKAY)
+      fail($sformatf("CTRL write at the third edge after ahb_hresetn answered %s", response_name(response)));
+    ctrl_value[23:16] = 8'h66;
+    expect_register(CTRL_ADDRESS, ctrl_value);
+    expect_register(SOURCE_ADDRESS, 32'h3100_0000);
+    expect_register(DEST_ADDRESS, 32'h0008_0258);
+
+    drain();
+    wait_idle();
+    swap_halves();
+    read_back(0, 256);
+    read_back(600, 12);
+    drain();
+  endtask
+
+  task automatic run_ahb();
+    logic [31:0] value;
+    logic [31:0] last_code;
+    int response;
+    int pushes;
+    longint start;
+    logic [11:0] unmapped [4] = '{12'h02C, 12'h030, 12'h100, 12'hFFC};
+    expect_register(TEMP_ADDRESS, 32'd0);
+    expect_register(ID_ADDRESS, ID_VALUE);
+    expect_register(CTRL_ADDRESS, CTRL_RESET);
+    expect_register(STATUS_ADDRESS, STATUS_RESET);
+    expect_register(DROPS_ADDRESS, 32'd0);
+    expect_register(12'h006, CTRL_RESET);
+    expect_register(12'h00B, STATUS_RESET);
+
+    // fields, reserved bits and write-only registers
+    write_register(CTRL_ADDRESS, 32'hFFFF_FFFF);
+    expect_register(CTRL_ADDRESS, 32'h00FF_0103);
+    write_register(CTRL_ADDRESS, CTRL_RESET);
+    expect_register(CTRL_ADDRESS, CTRL_RESET);
+    write_register(SOURCE_ADDRESS, 32'hDEAD_BEEF);
+    expect_register(SOURCE_ADDRESS, 32'hDEAD_BEEF);
+    write_register(STRIDE_ADDRESS, 32'hFFFF_FFFF);
+    expect_register(STRIDE_ADDRESS, 32'h000F_FFFF);
+    write_register(SHAPE_ADDRESS, 32'hFFFF_FFFF);
+    expect_register(SHAPE_ADDRESS, 32'h0000_3F7F);
+    write_register(DEST_ADDRESS, 32'hFFFF_FFFF);
+    expect_register(DEST_ADDRESS, 32'h07FF_07FF);
+    write_register(SOURCE_ADDRESS, 32'd0);
+    write_register(STRIDE_ADDRESS, 32'd0);
+    write_register(SHAPE_ADDRESS, 32'd0);
+    write_register(DEST_ADDRESS, 32'd0);
+    expect_register(SHAPE_ADDRESS, 32'd0);
+    write_register(ID_ADDRESS, 32'd0);
+    expect_register(ID_ADDRESS, ID_VALUE);
+    expect_register(PUSH_ADDRESS, 32'd0);
+    expect_register(SWAP_ADDRESS, 32'd0);
+    expect_register(STATUS_ADDRESS, STATUS_RESET);
+    for (int i = 0; i < rolled_count(4); i++) begin
+      write_register(unmapped[i], $urandom);
+      expect_register(unmapped[i], 32'd0);
+    end
+
+    // sizes other than a word
+    expect_error(1'b0, ID_ADDRESS, '0, 3'd0);
+    expect_error(1'b0, STATUS_ADDRESS, '0, 3'd1);
+    expect_error(1'b1, CTRL_ADDRESS, 32'h0000_0001, 3'd1);
+    expect_error(1'b1, SOURCE_ADDRESS, 32'h1234_5678, 3'd0);
+    expect_error(1'b0, DROPS_ADDRESS, '0, 3'd3);
+    expect_error(1'b1, PUSH_ADDRESS, '0, 3'd0);
+    expect_error(1'b1, SWAP_ADDRESS, '0, 3'd4);
+    expect_register(CTRL_ADDRESS, CTRL_RESET);
+    expect_register(SOURCE_ADDRESS, 32'd0);
+    expect_register(STATUS_ADDRESS, STATUS_RESET);
+
+    // dropped writes of all eight cores at one edge, then three more
+    for (int core = 0; core < rolled_count(CORES); core++)
+      issue(core, raw_request(1'b1, 16 + core, core, 0, 0, seed(99, core)));
+    for (int k = 0; k < rolled_count(3); k++)
+      issue(0, raw_request(1'b1, 3, 120 + k, 0, 3 + k, seed(98, k)));
+    drain();
+    expect_register(DROPS_ADDRESS, 32'(drops));
+    write_register(DROPS_ADDRESS, 32'h1234);
+    drops = 0;
+    expect_register(DROPS_ADDRESS, 32'd0);
+
+    // pushes into a full queue are refused
+    axi_block = 1'b1;
+    pushes = 0;
+    for (int k = 0; k < rolled_count(20); k++) begin
+      push(transfer(32'h6000_0000 + 32'(k) * 32'h1000, 32'h20, 1, 1, 2 * k, 2), response);
+      if (response != OKAY)
+        break;
+      pushes++;
+    end
+    if (response != ERROR || pushes < 16 || pushes > 17)
+      fail($sformatf("%0d pushes taken before %s", pushes, response_name(response)));
+    expect_register(STATUS_ADDRESS, 32'h0000_0002, 32'h0000_1F02);
+    push(swap_marker(), response);
+    if (response != ERROR)
+      fail($sformatf("swap into a full queue answered %s", response_name(response)));
+    axi_block = 1'b0;
+    wait_idle();
+
+    // a misaligned descriptor sets desc_error, cleared by writing a one
+    push_expect_okay(transfer(32'h6100_0010, 32'h20, 1, 1, 100, 2));
+    wait_idle();
+    write_register(STATUS_ADDRESS, 32'h0000_0000);
+    expect_register(STATUS_ADDRESS, 32'h0000_1004, 32'h0000_1F0F);
+    write_register(STATUS_ADDRESS, 32'h0000_0004);
+    expect_desc_error = 1'b0;
+    expect_register(STATUS_ADDRESS, STATUS_RESET);
+
+    // temperature codes, trip and enable
+    gstm_sensor_env::temperature = 8'd77;
+    start = cycle;
+    do
+      read_register(TEMP_ADDRESS, value);
+    while (value[7:0] != 8'd77 && cycle - start < FIRST_CODE_DELAY);
+    if (value != 32'h0000_0100 + 32'd77)
+      fail($sformatf("TEMP %h, expected code 77 without alarm", value));
+    if (throttle)
+      fail("throttle high below trip");
+    ctrl_value[23:16] = 8'd70;
+    write_register(CTRL_ADDRESS, ctrl_value);
+    wait_throttle(1'b1, THROTTLE_DELAY, "after trip fell below the temperature");
+    expect_register(TEMP_ADDRESS, 32'h0000_0200, 32'h0000_0200);
+    gstm_sensor_env::temperature = 8'd60;
+    wait_throttle(1'b0, THROTTLE_DELAY, "after the temperature fell below trip");
+    gstm_sensor_env::temperature = 8'd90;
+    wait_throttle(1'b1, THROTTLE_DELAY, "after the temperature rose above trip");
+    ctrl_value[8] = 1'b0;
+    write_register(CTRL_ADDRESS, ctrl_value);
+    wait_throttle(1'b0, THROTTLE_DELAY, "after the sensor was disabled");
+    read_register(TEMP_ADDRESS, last_code);
+    if (last_code[9])
+      fail("TEMP shows the alarm with the sensor disabled");
+    gstm_sensor_env::temperature = 8'd33;
+    write_register(TEMP_ADDRESS, 32'hFFFF_FFFF);
+    wait_cycles(300);
+    expect_register(TEMP_ADDRESS, last_code);
+    ctrl_value[8] = 1'b1;
+    write_register(CTRL_ADDRESS, ctrl_value);
+    start = cycle;
+    do
+      read_register(TEMP_ADDRESS, value);
+    while (value[7:0] != 8'd33 && cycle - start < 2 * FIRST_CODE_DELAY);
+    if (value[7:0] != 8'd33)
+      fail("no temperature code after the sensor was enabled again");
+    write_register(CTRL_ADDRESS, CTRL_RESET);
+    ctrl_value = CTRL_RESET;
+  endtask
+
+  // run selection
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    start_up(test_name == "core_reset");
+    case (test_name)
+      "workload": run_workload();
+      "clamp": run_clamp();
+      "merge_aging": run_merge_aging();
+      "partitions": run_partitions();
+      "prefetch": run_prefetch();
+      "swap": run_swap();
+      "core_reset": run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "ahb": run_ahb();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain();
+    for (int core = 0; core < rolled_count(CORES); core++)
+      if (expected[core].size() > 0)
+        fail($sformatf("core %0d still waits for %0d responses", core, expected[core].size()));
+    $display("read words checked %0d, with two allowed values %0d, not known %0d", checked_words, either_words, unknown_words);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  end
+
+  initial begin
+    #(200us);
+    fail("watchdog: the run did not finish");
+    $finish;
+  end
+
+endmodule
