@@ -6,6 +6,7 @@ BUILD ?= build
 THREADS ?= 8
 KIT := $(FLOW_HOME)/platforms/asap7
 OPENROAD := openroad -threads $(THREADS) -exit -no_init -no_splash
+OPENROAD_IMAGE := env QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui
 YOSYS := yosys -c
 TIME := /usr/bin/time -f '%e s, %M kB peak'
 
@@ -46,8 +47,7 @@ $(TOP)_ENV := LEVEL=$(TOP) RESULTS=$(TOP_DIR) THREADS=$(THREADS) PERIOD_PS=909 \
 define stage
 $(BUILD)/$(1)/$(2).sha256: $(4) FORCE
 	@mkdir -p $$(@D)/logs $$(@D)/reports
-	@sha256sum $(4) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@sums=$$$$(sha256sum $(4)) && if [ "$$$$sums" != "$$$$(cat $$@ 2>/dev/null)" ]; then echo "$$$$sums" > $$@; fi
 
 $(BUILD)/$(1)/$(3): $(BUILD)/$(1)/$(2).sha256
 	@echo "$(1): $(2)"
@@ -81,7 +81,7 @@ $(eval $(call stage,$(PARTITION),place,3_place.odb,\
   $(OPENROAD) flow/scripts/place.tcl))
 $(eval $(call stage,$(PARTITION),groute,5_1_grt.odb,\
   $(PARTITION_DIR)/3_place.odb $(OPEN) flow/scripts/groute.tcl $(wildcard flow/$(PARTITION)/*.sdc),\
-  $(OPENROAD) flow/scripts/groute.tcl))
+  $(OPENROAD_IMAGE) flow/scripts/groute.tcl))
 
 # the abstract: LEF of the placed partition, and Liberty one corner a session
 $(eval $(call stage,$(PARTITION),abstract,$(PARTITION).lef,\
@@ -112,7 +112,7 @@ $(eval $(call stage,$(TOP),place,3_place.odb,\
   $(OPENROAD) flow/scripts/place.tcl))
 $(eval $(call stage,$(TOP),groute,5_1_grt.odb,\
   $(TOP_DIR)/3_place.odb $(OPEN) flow/scripts/groute.tcl $(wildcard flow/$(TOP)/*.sdc),\
-  $(OPENROAD) flow/scripts/groute.tcl))
+  $(OPENROAD_IMAGE) flow/scripts/groute.tcl))
 
 partition: $(PARTITION)-place $(PARTITION)-abstract
 top: $(TOP)-groute

@@ -12,4 +12,19 @@ report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 20 -format end > $reports/groute_endpoints.rpt
 
+# congestion map
+# drawn in the same session, since the map reads the router's own grid
+if {[gui::enabled]} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set area [list 0 0 [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/Macro" visible true
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+  gui::set_heatmap Routing ShowLegend 1
+  gui::set_heatmap Routing rebuild
+  save_image -area $area -resolution [expr {[lindex $area 2] / 1800.0}] $reports/congestion.png
+}
+
 save_checkpoint 5_1_grt.odb
