@@ -58,8 +58,12 @@ module gstm_tb;
   typedef struct {
     logic [127:0] data;
     logic [127:0] alt;
+    logic [127:0] late;
     bit known;
     bit alt_valid;
+    bit late_valid;
+    bit strict;
+    int index;
     longint accept_cycle;
     int bound;
     bit exact;
@@ -76,6 +80,13 @@ module gstm_tb;
     int destination_stride;
     bit maybe;
   } descriptor_t;
+
+  typedef struct {
+    int unsigned address;
+    int beats;
+    int descriptor;
+    bit optional;
+  } expected_burst_t;
 
   typedef struct {
     int serial;
@@ -145,8 +156,9 @@ module gstm_tb;
   logic throttle;
   logic [19:0] scan_out;
 
-  // a single slave on the bus, so the bus ready is its own
-  assign ahb_hready = ahb_hreadyout;
+  // the bus ready is this slave's own, except while the bench plays another slave's wait states
+  logic other_slave_wait = 1'b0;
+  assign ahb_hready = ahb_hreadyout && !other_slave_wait;
 
   gstm dut (
     .clk (clk),
@@ -355,6 +367,10 @@ module gstm_tb;
   bit axi_error_delivered = 1'b0;
   longint axi_error_cycle = 0;
   int axi_total_bursts = 0;
+  expected_burst_t expected_bursts [$];
+  int descriptor_serial = 0;
+  int last_burst_descriptor = -1;
+  int withdraw_percent = 0;
   bit fetch_good [int unsigned];
   bit fetch_bad [int unsigned];
   int fetch_count [int unsigned];
@@ -554,6 +570,10 @@ module gstm_tb;
     if (pending_valid[index] && pending_done(index, core))
       settle_pending(index);
     entry.accept_cycle = cycle;
+    entry.index = index;
+    entry.strict = request.strict;
+    entry.late = '0;
+    entry.late_valid = 1'b0;
     entry.bound = request.bound;
     entry.exact = request.exact;
     entry.measure = request.measure;
@@ -594,6 +614,21 @@ module gstm_tb;
       return -1;
     end
     index = physical_index(active_half, linear, 4 + row_width);
+
+    // reads of other cores still in flight may be served after this write
+    for (int other = 0; other < CORES; other++) begin
+      if (other == core)
+        continue;
+      foreach (expected[other][i]) begin
+        if (expected[other][i].index != index || (expected[other][i].strict && expected[other][i].accept_cycle == cycle))
+          continue;
+        if (expected[other][i].late_valid)
+          expected[other][i].known = 1'b0;
+        expected[other][i].late = request.wdata;
+        expected[other][i].late_valid = 1'b1;
+      end
+    end
+
     if (pending_valid[index]) begin
       if (pending_done(index, core)) begin
         settle_pending(index);
@@ -642,6 +677,7 @@ module gstm_tb;
       if (!queued[i].swap)
         forget_descriptor(queued[i]);
     queued.delete();
+    expected_bursts.delete();
     fetch_good.delete();
     fetch_bad.delete();
     fetch_count.delete();
@@ -734,9 +770,15 @@ module gstm_tb;
     forever #1.25 ahb_hclk = ~ahb_hclk;
   end
 
-  // core drivers
+  // core drivers: a request that cannot be taken at the next edge is sometimes withdrawn, to be
+  // presented again later with other halo offsets
   always @(negedge clk) begin
     for (int core = 0; core < CORES; core++) begin
+      if (presenting[core] && !req_ready[core] && rst_n && $urandom_range(99) < withdraw_percent) begin
+        presented[core].gap = $urandom_range(1);
+        stimulus[core].push_front(presented[core]);
+        presenting[core] = 1'b0;
+      end
       if (!presenting[core] && stimulus[core].size() > 0) begin
         if (stimulus[core][0].gap > 0) begin
           stimulus[core][0].gap = stimulus[core][0].gap - 1;
@@ -846,13 +888,15 @@ module gstm_tb;
       latency = int'(cycle - entry.accept_cycle);
       if (!entry.known)
         unknown_words++;
-      else if (entry.alt_valid)
+      else if (entry.alt_valid || entry.late_valid)
         either_words++;
       else
         checked_words++;
-      if (entry.known && rsp_rdata[core] != entry.data && !(entry.alt_valid && rsp_rdata[core] == entry.alt))
-        fail($sformatf("core %0d read accepted at cycle %0d: expected %h%s, seen %h", core, entry.accept_cycle,
-                       entry.data, entry.alt_valid ? $sformatf(" or %h", entry.alt) : "", rsp_rdata[core]));
+      if (entry.known && rsp_rdata[core] != entry.data && !(entry.alt_valid && rsp_rdata[core] == entry.alt)
+          && !(entry.late_valid && rsp_rdata[core] == entry.late))
+        fail($sformatf("core %0d read accepted at cycle %0d: expected %h%s%s, seen %h", core, entry.accept_cycle,
+                       entry.data, entry.alt_valid ? $sformatf(" or %h", entry.alt) : "",
+                       entry.late_valid ? $sformatf(" or %h", entry.late) : "", rsp_rdata[core]));
       if (entry.bound > 0 && latency > entry.bound)
         fail($sformatf("core %0d read latency %0d above its bound %0d", core, latency, entry.bound));
       if (entry.exact && latency != NOMINAL_LATENCY)
@@ -963,6 +1007,26 @@ module gstm_tb;
         fail($sformatf("second burst on buffer %0d while one is outstanding", axi_arid));
     if (bursts.size() >= 2)
       fail("third burst outstanding");
+
+    // one burst per row in row order, split only at a 4 KB boundary
+    while (expected_bursts.size() > 0 && expected_bursts[0].optional
+           && (expected_bursts[0].address != axi_araddr || expected_bursts[0].beats != beats)) begin
+      int skipped = expected_bursts[0].descriptor;
+      while (expected_bursts.size() > 0 && expected_bursts[0].descriptor == skipped)
+        void'(expected_bursts.pop_front());
+    end
+    if (expected_bursts.size() == 0) begin
+      fail($sformatf("burst from %h with no descriptor queued", axi_araddr));
+    end
+    else begin
+      if (expected_bursts[0].address != axi_araddr || expected_bursts[0].beats != beats)
+        fail($sformatf("burst from %h of %0d beats, expected %h of %0d beats", axi_araddr, beats,
+                       expected_bursts[0].address, expected_bursts[0].beats));
+      for (int i = 1; i < expected_bursts.size() && expected_bursts[i].descriptor == expected_bursts[0].descriptor; i++)
+        expected_bursts[i].optional = 1'b0;
+      last_burst_descriptor = expected_bursts[0].descriptor;
+      void'(expected_bursts.pop_front());
+    end
     axi_expected_id = ~axi_arid;
     burst.serial = burst_serial++;
     burst.id = axi_arid;
@@ -1136,7 +1200,7 @@ module gstm_tb;
 
   task automatic bus_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               input logic [2:0] size, output logic [31:0] read_data, output int response,
-                              output int waits);
+                              output int waits, input bit sequential = 1'b0);
     bit error_started = 1'b0;
     read_data = '0;
     response = OKAY;
@@ -1149,18 +1213,21 @@ module gstm_tb;
     ahb_busy = 1'b1;
     ahb_hsel = 1'b1;
     ahb_haddr = address;
-    ahb_htrans = 2'b10;
+    ahb_htrans = sequential ? 2'b11 : 2'b10;
     ahb_hwrite = write;
     ahb_hsize = size;
     ahb_hburst = 3'd0;
     ahb_hprot = 4'b0011;
-    @(posedge ahb_hclk);
+    do
+      @(posedge ahb_hclk);
+    while (!ahb_hready && ahb_hresetn);
     last_address_cycle = cycle;
     last_address_time = $realtime;
     if (!ahb_hresetn)
       response = ABORTED;
     @(negedge ahb_hclk);
     ahb_idle();
+    other_slave_wait = 1'b0;
     ahb_hwdata = write ? data : $urandom;
     while (response == OKAY) begin
       @(posedge ahb_hclk);
@@ -1266,17 +1333,69 @@ module gstm_tb;
     do_write(DEST_ADDRESS, 32'(entry.destination_stride << 16) | 32'(entry.destination));
   endtask
 
+  function automatic void expect_bursts(descriptor_t entry, int serial);
+    expected_burst_t burst;
+    int unsigned address;
+    int bytes;
+    int first;
+    if (entry.swap || entry.source[4:0] != 5'd0 || entry.source_stride[4:0] != 5'd0
+        || entry.destination % 2 != 0 || entry.destination_stride % 2 != 0)
+      return;
+    burst.descriptor = serial;
+    burst.optional = 1'b0;
+    for (int row = 0; row < entry.rows; row++) begin
+      address = entry.source + 32'(row) * entry.source_stride;
+      bytes = 32 * entry.beats;
+      first = 4096 - int'(address[11:0]);
+      if (first >= bytes)
+        first = bytes;
+      burst.address = address;
+      burst.beats = first / 32;
+      expected_bursts.push_back(burst);
+      if (first < bytes) begin
+        burst.address = address + 32'(first);
+        burst.beats = (bytes - first) / 32;
+        expected_bursts.push_back(burst);
+      end
+    end
+  endfunction
+
+  // the bursts are expected from the start of the push, because the engine may issue one before
+  // the transfer completes
   task automatic do_push(input descriptor_t entry, output int response);
     logic [31:0] unused;
     int waits;
+    int serial = descriptor_serial++;
     if (!entry.swap)
       do_stage(entry);
+    expect_bursts(entry, serial);
     bus_transfer(1'b1, entry.swap ? SWAP_ADDRESS : PUSH_ADDRESS, $urandom, 3'd2, unused, response, waits);
     if (response == OKAY) begin
       queued.push_back(entry);
       check_waits(PUSH_ADDRESS, waits);
     end
+    else begin
+      forget_bursts(serial, response == ABORTED);
+    end
   endtask
+
+  // a refused push issues nothing, and a push cut by ahb_hresetn issues all its bursts or none
+  function automatic void forget_bursts(int serial, bit optional);
+    for (int i = expected_bursts.size() - 1; i >= 0; i--) begin
+      if (expected_bursts[i].descriptor != serial)
+        continue;
+      if (optional)
+        expected_bursts[i].optional = 1'b1;
+      else
+        expected_bursts.delete(i);
+    end
+  endfunction
+
+  // after an error the rest of the current descriptor is abandoned
+  function automatic void abandon_descriptor();
+    while (expected_bursts.size() > 0 && expected_bursts[0].descriptor == last_burst_descriptor)
+      void'(expected_bursts.pop_front());
+  endfunction
 
   task automatic do_idle(int limit);
     logic [31:0] status;
@@ -1291,6 +1410,12 @@ module gstm_tb;
       end
     end
     model_engine_idle();
+    while (expected_bursts.size() > 0 && expected_bursts[0].optional)
+      void'(expected_bursts.pop_front());
+    if (expected_bursts.size() > 0) begin
+      fail($sformatf("%0d bursts never issued, the first from %h", expected_bursts.size(), expected_bursts[0].address));
+      expected_bursts.delete();
+    end
     if (status[0] != 1'(active_half))
       fail($sformatf("STATUS.active_half %0d, expected %0d", status[0], active_half));
     if (status[2] != expect_desc_error)
@@ -1299,6 +1424,48 @@ module gstm_tb;
       fail($sformatf("STATUS.axi_error %0d, expected %0d", status[3], expect_axi_error));
     if (status[12:8] != 5'd16)
       fail($sformatf("STATUS shows %0d free slots with the engine idle", status[12:8]));
+  endtask
+
+  // idle, busy and unselected cycles take nothing, and a transfer addressed while another slave
+  // holds the bus is taken once, when ahb_hready rises
+  task automatic do_bus_rules(descriptor_t entry);
+    logic [31:0] value;
+    int response;
+    int waits;
+    int serial = descriptor_serial++;
+    do_stage(entry);
+    @(negedge ahb_hclk);
+    ahb_hsel = 1'b1;
+    ahb_haddr = PUSH_ADDRESS;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    ahb_htrans = 2'b00;
+    @(negedge ahb_hclk);
+    ahb_hwdata = $urandom;
+    ahb_htrans = 2'b01;
+    ahb_hburst = 3'b001;
+    @(negedge ahb_hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b10;
+    @(negedge ahb_hclk);
+    ahb_idle();
+    repeat (4) @(negedge ahb_hclk);
+    expect_bursts(entry, serial);
+    other_slave_wait = 1'b1;
+    fork
+      begin
+        repeat (3) @(negedge ahb_hclk);
+        other_slave_wait = 1'b0;
+      end
+    join_none
+    bus_transfer(1'b1, PUSH_ADDRESS, $urandom, 3'd2, value, response, waits);
+    if (response != OKAY)
+      fail($sformatf("push after another slave's wait states answered %s", response_name(response)));
+    else
+      queued.push_back(entry);
+    bus_transfer(1'b0, ID_ADDRESS, '0, 3'd2, value, response, waits, 1'b1);
+    if (response != OKAY || value != ID_VALUE)
+      fail($sformatf("sequential read of ID answered %s with %h", response_name(response), value));
   endtask
 
   // one process carries out every operation, so that its code is not copied into each caller
@@ -1311,6 +1478,7 @@ module gstm_tb;
   localparam int DO_PUSH = 7;
   localparam int DO_IDLE = 8;
   localparam int DO_SETTLE = 9;
+  localparam int DO_RULES = 10;
 
   int operation = 0;
   bit operation_done = 1'b0;
@@ -1364,6 +1532,8 @@ module gstm_tb;
           do_push(operation_entry, result_response);
         DO_IDLE:
           do_idle(int'(operation_value));
+        DO_RULES:
+          do_bus_rules(operation_entry);
         default:
           settle_all();
       endcase
@@ -1668,10 +1838,12 @@ module gstm_tb;
     axi_gap_percent = 10;
     axi_stall_percent = 20;
     axi_interleave = 1'b1;
+    withdraw_percent = 50;
     mixed_traffic(600, 35, 2);
     for (int k = 0; k < rolled_count(6); k++)
       push_expect_okay(transfer(32'h4000_0000 + 32'(k) * 32'h0001_0000, 32'h200, 8, 8, 128 * k, 16));
     drain();
+    withdraw_percent = 0;
     wait_idle();
     swap_halves();
     read_back(0, 768);
@@ -1755,6 +1927,16 @@ module gstm_tb;
       expect_register(DROPS_ADDRESS, 32'd0);
     end
     set_row_width(0);
+
+    // DROPS saturates
+    for (int k = 0; k < rolled_count(8200); k++)
+      for (int core = 0; core < rolled_count(CORES); core++)
+        issue(core, raw_request(1'b1, 16 + core, k % 128, 0, 0, seed(230, k)));
+    drain();
+    expect_register(DROPS_ADDRESS, 32'h0000_FFFF);
+    write_register(DROPS_ADDRESS, 32'd0);
+    drops = 0;
+    expect_register(DROPS_ADDRESS, 32'd0);
   endtask
 
   task automatic run_merge_aging();
@@ -1825,6 +2007,28 @@ module gstm_tb;
     issue(3, make_request(1'b1, word, seed(37, word), 1'b1));
     drain();
     issue_read(4, word);
+    drain();
+
+    // pairs of cores read words of one bank whose addresses differ in one bit, four pairs at once
+    for (int bit_index = 0; bit_index < rolled_count(7); bit_index++)
+      for (int first = 0; first < rolled_count(CORES); first++)
+        for (int second = first + 1; second < rolled_count(CORES); second++) begin
+          word = $urandom_range(127);
+          bank = (4 * first + second + bit_index) % BANKS;
+          issue_read(first, word_in_bank(bank, word));
+          issue_read(second, word_in_bank(bank, word ^ (1 << bit_index)));
+        end
+    drain();
+
+    // random reads and own-word writes of all cores over four banks
+    for (int core = 0; core < rolled_count(CORES); core++)
+      for (int k = 0; k < rolled_count(300); k++) begin
+        bank = 3 * $urandom_range(3) + 1;
+        if ($urandom_range(3) == 0)
+          issue_write(core, word_in_bank(bank, 16 * core + $urandom_range(15)), seed(40 + core, k));
+        else
+          issue_read(core, word_in_bank(bank, $urandom_range(127)));
+      end
     drain();
 
     // five writers and one reader at bank 0
@@ -2015,10 +2219,13 @@ module gstm_tb;
     if (axi_total_bursts != bursts_seen)
       fail("the engine issued bursts while stopped by an error");
     expect_axi_error = 1'b1;
-    expect_register(STATUS_ADDRESS, 32'h0000_0008, 32'h0000_0008);
+    write_register(STATUS_ADDRESS, 32'h0000_0004);
+    write_register(STATUS_ADDRESS, 32'h0000_0000);
+    expect_register(STATUS_ADDRESS, 32'h0000_0008, 32'h0000_000C);
     axi_error_at = -1;
     axi_error_delivered = 1'b0;
     expect_axi_error = 1'b0;
+    abandon_descriptor();
     write_register(STATUS_ADDRESS, 32'h0000_0008);
     wait_idle();
     swap_halves();
@@ -2066,7 +2273,9 @@ module gstm_tb;
     drain();
     swap_halves();
 
-    // writes held at bank 0 across a swap: fillers, then a word of the next tile, then one in a skid buffer
+    // writes held at bank 0 across a swap: fillers, a word of the next tile and a write that is
+    // still in a skid buffer at the flip. Core 0 has one write more, so that its word of the next
+    // tile is the last request with the old half, and the engine's wait depends on it alone.
     axi_latency = 1;
     axi_hold = 1'b1;
     push_expect_okay(transfer(32'h0100_0000, 32'h40, 1, 2, 1028, 16));
@@ -2080,14 +2289,21 @@ module gstm_tb;
       base[core] = accepted_count[core];
       issue_write(core, word_in_bank(0, 24 + 2 * core), seed(30, core));
       issue_write(core, word_in_bank(0, 25 + 2 * core), seed(31, core));
-      issue_write(core, 34 * core, seed(32, core));
-      issue_write(core, word_in_bank(0, 20 + core), seed(33, core));
+      if (core == 0) begin
+        issue_write(core, word_in_bank(0, 20), seed(33, core));
+        issue_write(core, word_in_bank(0, 18), seed(34, core));
+        issue_write(core, 0, seed(32, core));
+      end
+      else begin
+        issue_write(core, 34 * core, seed(32, core));
+        issue_write(core, word_in_bank(0, 20 + core), seed(33, core));
+      end
     end
     start = cycle;
     do begin
       @(negedge clk);
-      all_taken = 1'b1;
-      for (int core = 0; core < rolled_count(4); core++)
+      all_taken = accepted_count[0] >= base[0] + 5;
+      for (int core = 1; core < rolled_count(4); core++)
         if (accepted_count[core] < base[core] + 4)
           all_taken = 1'b0;
     end while (!all_taken && cycle - start < 1000);
@@ -2104,6 +2320,7 @@ module gstm_tb;
       issue_read(core, word_in_bank(0, 24 + 2 * core));
       issue_read(core, word_in_bank(0, 25 + 2 * core));
     end
+    issue_read(4, word_in_bank(0, 18));
     read_back(1028, 4);
     drain();
     swap_halves();
@@ -2127,6 +2344,8 @@ module gstm_tb;
         continue;
       if (value[8])
         break;
+      if (value[7:0] != 8'd0)
+        fail($sformatf("TEMP %h holds a code before the first one after reset", value));
       if (throttle_rise_cycle >= 0 && throttle_rise_cycle < last_address_cycle)
         fail("throttle rose before the first temperature code after reset");
       if (last_address_cycle > ready_rise_cycle + FIRST_CODE_DELAY + 4) begin
@@ -2176,7 +2395,7 @@ module gstm_tb;
 
     // rst_n in mid-traffic with two bursts outstanding
     set_row_width(1);
-    fill(0, 1024, 61);
+    fill(0, HALF_WORDS, 61);
     drain();
     axi_latency = 150;
     push_expect_okay(transfer(32'h2000_0000, 32'h100, 8, 8, 1024, 16));
@@ -2184,8 +2403,9 @@ module gstm_tb;
     start = cycle;
     while (bursts.size() < 2 && cycle - start < 3000)
       @(negedge clk);
+    wait_cycles(100);
     if (bursts.size() < 2)
-      fail("two bursts never outstanding");
+      fail("two bursts not outstanding when rst_n is asserted");
     fork
       core_reset(40);
       begin
@@ -2211,6 +2431,9 @@ module gstm_tb;
     check_first_code(1'b1);
     drain();
     expect_register(DROPS_ADDRESS, 32'(drops));
+    fill(0, HALF_WORDS, 62);
+    mixed_traffic(100, 30, 1);
+    drain();
 
     // a new descriptor after the reset reads fresh beats
     axi_latency = 3;
@@ -2256,7 +2479,7 @@ module gstm_tb;
         @(posedge ahb_hclk);
         #1.0;
         rst_n = 1'b0;
-        repeat (12) @(posedge clk);
+        repeat (8) @(posedge clk);
         @(negedge clk);
         rst_n = 1'b1;
       end
@@ -2287,6 +2510,7 @@ module gstm_tb;
     drain();
     axi_latency = 8;
     axi_gap_percent = 10;
+    withdraw_percent = 20;
     mixed_traffic(500, 30, 1);
     push_expect_okay(transfer(32'h3000_0000, 32'h200, 16, 8, 0, 16));
 
@@ -2322,19 +2546,23 @@ module gstm_tb;
     // ahb_hresetn during a push
     entry = transfer(32'h3100_0000, 32'h40, 2, 2, 600, 8);
     stage(entry);
+    expect_bursts(entry, descriptor_serial);
     fork
       ahb_transfer(1'b1, PUSH_ADDRESS, $urandom, 3'd2, unused, response, waits);
       begin
         wait (ahb_htrans == 2'b10);
         @(posedge ahb_hclk);
         #1.0;
-        fabric_reset(5);
+        fabric_reset(4);
       end
     join
     if (response == ERROR)
       fail("push cut by ahb_hresetn answered ERROR");
     entry.maybe = response != OKAY;
     queued.push_back(entry);
+    if (entry.maybe)
+      forget_bursts(descriptor_serial, 1'b1);
+    descriptor_serial++;
 
     // a core-domain register at the third edge
     repeat (2) @(posedge ahb_hclk);
@@ -2345,6 +2573,14 @@ module gstm_tb;
     expect_register(CTRL_ADDRESS, ctrl_value);
     expect_register(SOURCE_ADDRESS, 32'h3100_0000);
     expect_register(DEST_ADDRESS, 32'h0008_0258);
+
+    // a transfer at the second edge after ahb_hresetn completes with OKAY and is ignored
+    fabric_reset(4);
+    @(posedge ahb_hclk);
+    ahb_transfer(1'b1, CTRL_ADDRESS, {ctrl_value[31:24], 8'h77, ctrl_value[15:0]}, 3'd2, unused, response, waits);
+    if (response != OKAY)
+      fail($sformatf("transfer at the second edge after ahb_hresetn answered %s", response_name(response)));
+    expect_register(CTRL_ADDRESS, ctrl_value);
 
     drain();
     wait_idle();
@@ -2419,6 +2655,11 @@ module gstm_tb;
     write_register(DROPS_ADDRESS, 32'h1234);
     drops = 0;
     expect_register(DROPS_ADDRESS, 32'd0);
+
+    // bus rules, with exactly one descriptor pushed
+    operation_entry = transfer(32'h6200_0000, 32'h20, 1, 2, 300, 4);
+    operate(DO_RULES, 1'b1, '0, '0, '1, 3'd2);
+    wait_idle();
 
     // pushes into a full queue are refused
     axi_block = 1'b1;
