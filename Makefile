@@ -32,22 +32,22 @@ $(PARTITION)_ENV := LEVEL=$(PARTITION) RESULTS=$(PARTITION_DIR) THREADS=$(THREAD
   SYNTH_LIBS="$(KIT)/lib/NLDM/fakeram_256x128.lib" \
   MACRO_LEFS="$(KIT)/lef/fakeram_256x128.lef" \
   MACRO_LIBS="$(KIT)/lib/NLDM/fakeram_256x128.lib" \
-  TOP_LAYER=M5 PLACE_DENSITY=0.60
+  TOP_LAYER=M5 PLACE_DENSITY=0.60 SETUP_MARGIN=60
 $(TOP)_ENV := LEVEL=$(TOP) RESULTS=$(TOP_DIR) THREADS=$(THREADS) PERIOD_PS=909 \
   RTL="$(TOP_RTL)" HARDENED="$(PARTITION)" HARDENED_RTL="$(PARTITION_RTL)" \
   SYNTH_LIBS="$(KIT)/lib/NLDM/fakeram7_64x256.lib $(KIT)/lib/NLDM/fakeram_32x46.lib $(KIT)/lib/NLDM/fakeram_256x128.lib \
     views/thermal_sensor_ss.lib" \
   MACRO_LEFS="$(KIT)/lef/fakeram7_64x256.lef $(KIT)/lef/fakeram_32x46.lef views/thermal_sensor.lef $(PARTITION_DIR)/$(PARTITION).lef" \
   MACRO_LIBS="$(KIT)/lib/NLDM/fakeram7_64x256.lib $(KIT)/lib/NLDM/fakeram_32x46.lib views/thermal_sensor_CORNER.lib $(PARTITION_DIR)/$(PARTITION)_CORNER.lib" \
-  TOP_LAYER=M7 PLACE_DENSITY=0.55
+  TOP_LAYER=M7 PLACE_DENSITY=0.55 SETUP_MARGIN=60
 
-# A stage reruns only when the content of its inputs changes: the recipe of NAME.sha256
-# rewrites that file, and so touches it, only when the sums differ.
+# A stage reruns only when the content of its inputs or the level's settings change: the
+# recipe of NAME.sha256 rewrites that file, and so touches it, only when the sums differ.
 # $(call stage,level,stage,checkpoint,inputs,command)
 define stage
 $(BUILD)/$(1)/$(2).sha256: $(4) FORCE
 	@mkdir -p $$(@D)/logs $$(@D)/reports
-	@sums=$$$$(sha256sum $(4)) && if [ "$$$$sums" != "$$$$(cat $$@ 2>/dev/null)" ]; then echo "$$$$sums" > $$@; fi
+	@sums=$$$$(sha256sum $(4); echo '$$($(1)_ENV)' | sha256sum) && if [ "$$$$sums" != "$$$$(cat $$@ 2>/dev/null)" ]; then echo "$$$$sums" > $$@; fi
 
 $(BUILD)/$(1)/$(3): $(BUILD)/$(1)/$(2).sha256
 	@echo "$(1): $(2)"

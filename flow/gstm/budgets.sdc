@@ -5,7 +5,7 @@ set axi_inputs [get_ports {axi_arready axi_rid* axi_rdata* axi_rresp* axi_rlast 
 set axi_outputs [get_ports {axi_arid* axi_araddr* axi_arlen* axi_arsize* axi_arburst* axi_arcache* axi_arprot* axi_arvalid axi_rready}]
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp* ahb_hrdata*}]
-set scan_inputs [get_ports {scan_en scan_mode scan_in*}]
+set scan_inputs [get_ports {scan_mode scan_in*}]
 set scan_outputs [get_ports scan_out*]
 
 # drivers and loads
@@ -32,7 +32,12 @@ set_output_delay {*}$core_clock -min 0 $axi_outputs
 set_output_delay {*}$core_clock -max 450 [get_ports throttle]
 set_output_delay {*}$core_clock -min 0 [get_ports throttle]
 
-# scan ports, half the core period on each side
+# scan enable, at rest through functional operation, so that its tree has the cycle; in
+# shift it is held by case analysis
+set_input_delay {*}$core_clock -max 0 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+
+# other scan ports, half the core period on each side
 set_input_delay {*}$core_clock -max [expr {$core_period / 2}] $scan_inputs
 set_input_delay {*}$core_clock -min 0 $scan_inputs
 set_output_delay {*}$core_clock -max [expr {$core_period / 2}] $scan_outputs

@@ -60,7 +60,7 @@ foreach partition $partitions left $partition_left {
     -orientation R0 -exact
 }
 
-# thermal sensor in the slot, centred at (444, 74), with its 3 um keep-out
+# thermal sensor in the slot, centred at (444, 74)
 set sensor [lindex [find_instances thermal_sensor] 0]
 set sensor_master [[lindex $sensor 1] getMaster]
 set sensor_width [expr {[$sensor_master getWidth] / double($dbu)}]
@@ -68,11 +68,6 @@ set sensor_height [expr {[$sensor_master getHeight] / double($dbu)}]
 set sensor_left [expr {floor((444 - $sensor_width / 2) / 0.048 + 0.5) * 0.048}]
 set sensor_bottom [expr {74 - $sensor_height / 2}]
 place_macro -macro_name [lindex $sensor 0] -location [list $sensor_left $sensor_bottom] -orientation R0 -exact
-set keep_out 3.0
-odb::dbBlockage_create $block \
-  [expr {round(($sensor_left - $keep_out) * $dbu)}] [expr {round(($sensor_bottom - $keep_out) * $dbu)}] \
-  [expr {round(($sensor_left + $sensor_width + $keep_out) * $dbu)}] \
-  [expr {round(($sensor_bottom + $sensor_height + $keep_out) * $dbu)}]
 
 # west region
 # the ping-pong buffers are stacked at the west edge in MY, so that their pins face east
@@ -170,8 +165,9 @@ if {$unplaced > 0} {
 }
 
 # taps and rows clear of the blocks
+# the rows stop 3 um short of every block, which is the sensor's keep-out
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x 2 -halo_width_y 2
+  -halo_width_x 3 -halo_width_y 3
 
 report_design_area
 save_checkpoint 2_1_floorplan.odb

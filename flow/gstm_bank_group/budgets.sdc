@@ -33,8 +33,9 @@ set_output_delay {*}$outside -min 0 $grant_outputs
 set_output_delay {*}$outside -max [expr {$clock_period - 250 - 27}] $response_outputs
 set_output_delay {*}$outside -min 0 $response_outputs
 
-# scan enable, at rest through functional operation; in shift it is held by case analysis
-set_input_delay {*}$outside -max 300 [get_ports scan_en]
+# scan enable, at rest through functional operation and driven straight from the top's
+# port, so that its tree has most of the cycle; in shift it is held by case analysis
+set_input_delay {*}$outside -max 150 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # other scan ports, half the period on each side

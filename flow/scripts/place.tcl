@@ -10,8 +10,9 @@ repair_design
 detailed_placement
 
 # timing repair, where SLVT takes the critical cone
+# the margin stands for what the placement estimate misses against routed wires
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
