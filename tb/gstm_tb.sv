@@ -355,6 +355,8 @@ module gstm_tb;
   bit axi_interleave = 1'b0;
   bit axi_exokay = 1'b0;
   int axi_error_at = -1;
+  int axi_error_beat = 0;
+  bit axi_error_partner = 1'b1;
   int axi_burst_count = 0;
   bit axi_expected_id = 1'b0;
   bit beat_showing = 1'b0;
@@ -569,11 +571,11 @@ module gstm_tb;
     index = physical_index(active_half, linear, 4 + row_width);
     if (pending_valid[index] && pending_done(index, core))
       settle_pending(index);
+    entry.late = '0;
+    entry.late_valid = 1'b0;
     entry.accept_cycle = cycle;
     entry.index = index;
     entry.strict = request.strict;
-    entry.late = '0;
-    entry.late_valid = 1'b0;
     entry.bound = request.bound;
     entry.exact = request.exact;
     entry.measure = request.measure;
@@ -581,7 +583,9 @@ module gstm_tb;
       entry.data = pending_data[index];
       entry.alt = word_value[index];
       entry.alt_valid = 1'b1;
-      entry.known = word_known[index] && !word_alt_valid[index] && !pending_race[index];
+      entry.late = word_alt[index];
+      entry.late_valid = word_alt_valid[index];
+      entry.known = word_known[index] && !pending_race[index];
     end
     else begin
       entry.data = word_value[index];
@@ -630,8 +634,20 @@ module gstm_tb;
     end
 
     if (pending_valid[index]) begin
-      if (pending_done(index, core)) begin
+      if (pending_cycle[index] <= granted_through[pending_writer[index]]) begin
         settle_pending(index);
+      end
+      else if (pending_writer[index] == core) begin
+        // the earlier write of this core may still be unperformed when another core reads
+        if (word_alt_valid[index] || !word_known[index]) begin
+          word_known[index] = 1'b0;
+          word_alt_valid[index] = 1'b0;
+        end
+        else begin
+          word_alt[index] = word_value[index];
+          word_alt_valid[index] = 1'b1;
+        end
+        word_value[index] = pending_data[index];
       end
       else begin
         race_other[index] = pending_data[index];
@@ -1035,8 +1051,8 @@ module gstm_tb;
     burst.sent = 0;
     burst.accept_cycle = cycle;
     burst.ready_cycle = cycle + axi_latency;
-    burst.error_beat = axi_burst_count == axi_error_at ? 0 : -1;
-    burst.wait_partner = axi_burst_count == axi_error_at;
+    burst.error_beat = axi_burst_count == axi_error_at ? axi_error_beat : -1;
+    burst.wait_partner = axi_burst_count == axi_error_at && axi_error_partner;
     burst.failed = 1'b0;
     axi_burst_count++;
     axi_total_bursts++;
@@ -1468,6 +1484,48 @@ module gstm_tb;
       fail($sformatf("sequential read of ID answered %s with %h", response_name(response), value));
   endtask
 
+  // back-to-back transfers: each address phase is presented during the data phase before it
+  bit pipe_write [8];
+  logic [11:0] pipe_address [8];
+  logic [31:0] pipe_data [8];
+  int pipe_count = 0;
+
+  task automatic do_pipelined();
+    logic [31:0] read_data;
+    @(negedge ahb_hclk);
+    ahb_busy = 1'b1;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hsize = 3'd2;
+    ahb_hburst = 3'd0;
+    ahb_hwrite = pipe_write[0];
+    ahb_haddr = pipe_address[0];
+    do
+      @(posedge ahb_hclk);
+    while (!ahb_hready);
+    for (int i = 0; i < pipe_count; i++) begin
+      @(negedge ahb_hclk);
+      ahb_hwdata = pipe_write[i] ? pipe_data[i] : $urandom;
+      if (i + 1 < pipe_count) begin
+        ahb_hwrite = pipe_write[i + 1];
+        ahb_haddr = pipe_address[i + 1];
+      end
+      else begin
+        ahb_idle();
+      end
+      do
+        @(posedge ahb_hclk);
+      while (!ahb_hready);
+      read_data = ahb_hrdata;
+      if (ahb_hresp)
+        fail($sformatf("pipelined transfer %0d to %h answered ERROR", i, pipe_address[i]));
+      else if (!pipe_write[i] && read_data != pipe_data[i])
+        fail($sformatf("pipelined read %0d of %h returned %h, expected %h", i, pipe_address[i], read_data, pipe_data[i]));
+    end
+    @(negedge ahb_hclk);
+    ahb_busy = 1'b0;
+  endtask
+
   // one process carries out every operation, so that its code is not copied into each caller
   localparam int DO_TRANSFER = 1;
   localparam int DO_WRITE = 2;
@@ -1479,6 +1537,7 @@ module gstm_tb;
   localparam int DO_IDLE = 8;
   localparam int DO_SETTLE = 9;
   localparam int DO_RULES = 10;
+  localparam int DO_PIPELINE = 11;
 
   int operation = 0;
   bit operation_done = 1'b0;
@@ -1534,6 +1593,8 @@ module gstm_tb;
           do_idle(int'(operation_value));
         DO_RULES:
           do_bus_rules(operation_entry);
+        DO_PIPELINE:
+          do_pipelined();
         default:
           settle_all();
       endcase
@@ -1790,7 +1851,7 @@ module gstm_tb;
       @(negedge clk);
   endtask
 
-  // ahb_hresetn pulse, then the master waits for the third rising edge
+  // ahb_hresetn pulse, released at a falling edge
   task automatic fabric_reset(int edges);
     ahb_hresetn = 1'b0;
     ahb_idle();
@@ -1942,6 +2003,8 @@ module gstm_tb;
   task automatic run_merge_aging();
     int bank;
     int word;
+    int pair_first;
+    int pair_second;
     int word_a;
     int word_b;
     int reader_word;
@@ -2009,25 +2072,43 @@ module gstm_tb;
     issue_read(4, word);
     drain();
 
-    // pairs of cores read words of one bank whose addresses differ in one bit, four pairs at once
-    for (int bit_index = 0; bit_index < rolled_count(7); bit_index++)
-      for (int first = 0; first < rolled_count(CORES); first++)
-        for (int second = first + 1; second < rolled_count(CORES); second++) begin
-          word = $urandom_range(127);
-          bank = (4 * first + second + bit_index) % BANKS;
-          issue_read(first, word_in_bank(bank, word));
-          issue_read(second, word_in_bank(bank, word ^ (1 << bit_index)));
+    // pairs of cores read words of one bank whose addresses differ in one bit, four pairs at a
+    // time in a round-robin schedule. Each core then reads every bank, so that a copy of the
+    // arbitration that wrongly merged the pair is seen wherever it serves.
+    for (int bit_index = 0; bit_index < rolled_count(7); bit_index++) begin
+      for (int round = 0; round < rolled_count(14); round++) begin
+        for (int match = 0; match < rolled_count(4); match++) begin
+          pair_first = match == 0 ? 7 : (round + match) % 7;
+          pair_second = match == 0 ? round % 7 : (round + 7 - match) % 7;
+          if (round >= 7) begin
+            pair_first = pair_second;
+            pair_second = match == 0 ? 7 : (round + match) % 7;
+          end
+          word = $urandom_range(127) & ~(1 << bit_index);
+          bank = (4 * match + bit_index + round) % BANKS;
+          issue(pair_first, timed(make_request(1'b0, word_in_bank(bank, word), '0, 1'b1), 1'b0, 0, 1));
+          issue(pair_second, timed(make_request(1'b0, word_in_bank(bank, word ^ (1 << bit_index)), '0, 1'b1), 1'b0, 0, 1));
         end
+        for (int core = 0; core < rolled_count(CORES); core++)
+          for (int k = 0; k < rolled_count(BANKS); k++)
+            issue_read(core, word_in_bank((2 * core + k + 1) % BANKS, $urandom_range(127)));
+        while (!cores_idle())
+          @(negedge clk);
+      end
+    end
     drain();
 
-    // random reads and own-word writes of all cores over four banks
+    // random reads and writes of all cores over four banks, each core writing words of its own
+    // that no other core reads meanwhile
     for (int core = 0; core < rolled_count(CORES); core++)
       for (int k = 0; k < rolled_count(300); k++) begin
         bank = 3 * $urandom_range(3) + 1;
         if ($urandom_range(3) == 0)
-          issue_write(core, word_in_bank(bank, 16 * core + $urandom_range(15)), seed(40 + core, k));
+          issue_write(core, word_in_bank(bank, 96 + 4 * core + $urandom_range(3)), seed(40 + core, k));
+        else if ($urandom_range(1) == 0)
+          issue_read(core, word_in_bank(bank, 96 + 4 * core + $urandom_range(3)));
         else
-          issue_read(core, word_in_bank(bank, $urandom_range(127)));
+          issue_read(core, word_in_bank(bank, $urandom_range(95)));
       end
     drain();
 
@@ -2228,12 +2309,33 @@ module gstm_tb;
     abandon_descriptor();
     write_register(STATUS_ADDRESS, 32'h0000_0008);
     wait_idle();
+
+    // an error beat in the middle of a long burst
+    axi_error_at = axi_burst_count;
+    axi_error_beat = 30;
+    axi_error_partner = 1'b0;
+    push_expect_okay(transfer(32'h1A00_0000, 32'h800, 2, 64, 1800, 128));
+    push_expect_okay(transfer(32'h1B00_0000, 32'h40, 1, 2, 1780, 4));
+    start = cycle;
+    do
+      read_register(STATUS_ADDRESS, status);
+    while (!status[3] && cycle - start < 5000);
+    if (!status[3])
+      fail("STATUS.axi_error not set after an error in a long burst");
+    axi_error_at = -1;
+    axi_error_delivered = 1'b0;
+    abandon_descriptor();
+    write_register(STATUS_ADDRESS, 32'h0000_0008);
+    wait_idle();
     swap_halves();
-    read_back(1696, 80);
+    read_back(1696, 352);
     drain();
   endtask
 
   task automatic run_swap();
+    int last;
+    int writers;
+    int row;
     int source;
     int rows;
     int beats;
@@ -2274,63 +2376,72 @@ module gstm_tb;
     swap_halves();
 
     // writes held at bank 0 across a swap: fillers, a word of the next tile and a write that is
-    // still in a skid buffer at the flip. Core 0 has one write more, so that its word of the next
-    // tile is the last request with the old half, and the engine's wait depends on it alone.
-    axi_latency = 1;
-    axi_hold = 1'b1;
-    push_expect_okay(transfer(32'h0100_0000, 32'h40, 1, 2, 1028, 16));
-    push_expect_okay(swap_marker());
-    push_expect_okay(transfer(32'h0200_0000, 32'h20, 4, 1, 0, 34));
-    for (int core = 4; core < rolled_count(CORES); core++)
-      for (int k = 0; k < rolled_count(48); k++)
-        issue_read(core, word_in_bank(0, 64 + (8 * core + k) % 32));
-    wait_cycles(6);
-    for (int core = 0; core < rolled_count(4); core++) begin
-      base[core] = accepted_count[core];
-      issue_write(core, word_in_bank(0, 24 + 2 * core), seed(30, core));
-      issue_write(core, word_in_bank(0, 25 + 2 * core), seed(31, core));
-      if (core == 0) begin
-        issue_write(core, word_in_bank(0, 20), seed(33, core));
-        issue_write(core, word_in_bank(0, 18), seed(34, core));
-        issue_write(core, 0, seed(32, core));
+    // still in a skid buffer at the flip, from four writer cores while the other four read. The
+    // last core has one write more, so that its word of the first tile row is the last request
+    // with the old half, and the engine's wait depends on that core alone. Every core takes that
+    // place once with each half as the old one.
+    for (int round = 0; round < rolled_count(16); round++) begin
+      last = round / 2;
+      writers = last < 4 ? 0 : 4;
+      axi_latency = 1;
+      axi_hold = 1'b1;
+      push_expect_okay(transfer(32'h0100_0000 + 32'(round) * 32'h0010_0000, 32'h40, 1, 2, 1028, 16));
+      push_expect_okay(swap_marker());
+      push_expect_okay(transfer(32'h0200_0000 + 32'(round) * 32'h0010_0000, 32'h20, 4, 1, 0, 34));
+      for (int core = 0; core < rolled_count(CORES); core++)
+        if (core < writers || core >= writers + 4)
+          for (int k = 0; k < rolled_count(48); k++)
+            issue_read(core, word_in_bank(0, 64 + (8 * core + k) % 32));
+      wait_cycles(6);
+      row = 1;
+      for (int j = 0; j < rolled_count(4); j++) begin
+        base[j] = accepted_count[writers + j];
+        issue_write(writers + j, word_in_bank(0, 24 + 2 * j), seed(30 + 10 * round, j));
+        issue_write(writers + j, word_in_bank(0, 25 + 2 * j), seed(31 + 10 * round, j));
+        if (writers + j == last) begin
+          issue_write(writers + j, word_in_bank(0, 20 + j), seed(33 + 10 * round, j));
+          issue_write(writers + j, word_in_bank(0, 18), seed(34 + 10 * round, j));
+          issue_write(writers + j, 0, seed(32 + 10 * round, j));
+        end
+        else begin
+          issue_write(writers + j, 34 * row, seed(32 + 10 * round, j));
+          issue_write(writers + j, word_in_bank(0, 20 + j), seed(33 + 10 * round, j));
+          row++;
+        end
       end
-      else begin
-        issue_write(core, 34 * core, seed(32, core));
-        issue_write(core, word_in_bank(0, 20 + core), seed(33, core));
-      end
-    end
-    start = cycle;
-    do begin
-      @(negedge clk);
-      all_taken = accepted_count[0] >= base[0] + 5;
-      for (int core = 1; core < rolled_count(4); core++)
-        if (accepted_count[core] < base[core] + 4)
-          all_taken = 1'b0;
-    end while (!all_taken && cycle - start < 1000);
-    axi_hold = 1'b0;
-    drain();
-    wait_idle();
+      start = cycle;
+      do begin
+        @(negedge clk);
+        all_taken = 1'b1;
+        for (int j = 0; j < rolled_count(4); j++)
+          if (accepted_count[writers + j] < base[j] + (writers + j == last ? 5 : 4))
+            all_taken = 1'b0;
+      end while (!all_taken && cycle - start < 1000);
+      axi_hold = 1'b0;
+      drain();
+      wait_idle();
 
-    // the old half holds the tile over the held writes, the new half is untouched
-    swap_halves();
-    for (int core = 0; core < rolled_count(4); core++) begin
-      issue_read(core, 34 * core);
-      issue_read(core, 34 * core + 1);
-      issue_read(core, word_in_bank(0, 20 + core));
-      issue_read(core, word_in_bank(0, 24 + 2 * core));
-      issue_read(core, word_in_bank(0, 25 + 2 * core));
+      // the old half holds the tile over the held writes, the new half is untouched
+      swap_halves();
+      for (int j = 0; j < rolled_count(4); j++) begin
+        issue_read(j, 34 * j);
+        issue_read(j, 34 * j + 1);
+        issue_read(j, word_in_bank(0, 20 + j));
+        issue_read(j, word_in_bank(0, 24 + 2 * j));
+        issue_read(j, word_in_bank(0, 25 + 2 * j));
+      end
+      issue_read(4, word_in_bank(0, 18));
+      read_back(1028, 4);
+      drain();
+      swap_halves();
+      for (int j = 0; j < rolled_count(4); j++) begin
+        issue_read(j + 4, 34 * j);
+        issue_read(j + 4, word_in_bank(0, 20 + j));
+        issue_read(j + 4, word_in_bank(0, 24 + 2 * j));
+      end
+      read_back(1028, 4);
+      drain();
     end
-    issue_read(4, word_in_bank(0, 18));
-    read_back(1028, 4);
-    drain();
-    swap_halves();
-    for (int core = 0; core < rolled_count(4); core++) begin
-      issue_read(core + 4, 34 * core);
-      issue_read(core + 4, word_in_bank(0, 20 + core));
-      issue_read(core + 4, word_in_bank(0, 24 + 2 * core));
-    end
-    read_back(1028, 4);
-    drain();
   endtask
 
   // polls TEMP after a reset: throttle must stay low until a code has arrived
@@ -2655,6 +2766,14 @@ module gstm_tb;
     write_register(DROPS_ADDRESS, 32'h1234);
     drops = 0;
     expect_register(DROPS_ADDRESS, 32'd0);
+
+    // back-to-back transfers with the next address phase in each data phase
+    pipe_write = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0};
+    pipe_address = '{CTRL_ADDRESS, CTRL_ADDRESS, SOURCE_ADDRESS, SOURCE_ADDRESS, ID_ADDRESS, STATUS_ADDRESS, CTRL_ADDRESS, DROPS_ADDRESS};
+    pipe_data = '{32'h0033_0100, 32'h0033_0100, 32'h0BAD_F00D, 32'h0BAD_F00D, ID_VALUE, STATUS_RESET, CTRL_RESET, 32'd0};
+    pipe_count = 8;
+    operate(DO_PIPELINE, 1'b0, '0, '0, '1, 3'd2);
+    expect_register(CTRL_ADDRESS, CTRL_RESET);
 
     // bus rules, with exactly one descriptor pushed
     operation_entry = transfer(32'h6200_0000, 32'h20, 1, 2, 300, 4);
