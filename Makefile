@@ -122,3 +122,6 @@ clean-flow:
 
 FORCE:
 .PHONY: partition top clean-flow FORCE
+
+# model checking and the reference model, outside CI
+include model/model.mk
