@@ -50,9 +50,12 @@ module gstm_tb;
     logic [127:0] wdata;
     int gap;
     int bound;
-    bit exact;
+    int latency;
     bit measure;
     bit strict;
+    bit either;
+    logic [127:0] either_value;
+    bit unmodelled;
   } request_t;
 
   typedef struct {
@@ -66,7 +69,7 @@ module gstm_tb;
     int index;
     longint accept_cycle;
     int bound;
-    bit exact;
+    int latency;
     bit measure;
   } expectation_t;
 
@@ -339,6 +342,7 @@ module gstm_tb;
   int row_width = 0;
   int active_half = 0;
   int drops = 0;
+  longint either_strict_after = 64'h7FFF_FFFF_FFFF_FFFF;
   logic [31:0] ctrl_value = CTRL_RESET;
   bit expect_desc_error = 1'b0;
   bit expect_axi_error = 1'b0;
@@ -463,9 +467,12 @@ module gstm_tb;
     request.seed = data_seed;
     request.gap = 0;
     request.bound = 0;
-    request.exact = 1'b0;
+    request.latency = 0;
     request.measure = 1'b0;
     request.strict = 1'b0;
+    request.either = 1'b0;
+    request.either_value = '0;
+    request.unmodelled = 1'b0;
     return request;
   endfunction
 
@@ -480,9 +487,12 @@ module gstm_tb;
     request.seed = data_seed;
     request.gap = 0;
     request.bound = 0;
-    request.exact = 1'b0;
+    request.latency = 0;
     request.measure = 1'b0;
     request.strict = 1'b0;
+    request.either = 1'b0;
+    request.either_value = '0;
+    request.unmodelled = 1'b0;
     return request;
   endfunction
 
@@ -577,7 +587,7 @@ module gstm_tb;
     entry.index = index;
     entry.strict = request.strict;
     entry.bound = request.bound;
-    entry.exact = request.exact;
+    entry.latency = request.latency;
     entry.measure = request.measure;
     if (pending_valid[index]) begin
       entry.data = pending_data[index];
@@ -592,6 +602,20 @@ module gstm_tb;
       entry.alt = word_alt[index];
       entry.alt_valid = word_alt_valid[index];
       entry.known = word_known[index];
+    end
+
+    // a read around a swap may see the old half or the incoming tile, and only the tile once the
+    // flip has been seen
+    if (request.either) begin
+      entry.known = 1'b1;
+      if (cycle > either_strict_after) begin
+        entry.data = request.either_value;
+        entry.alt_valid = 1'b0;
+      end
+      else begin
+        entry.alt = request.either_value;
+        entry.alt_valid = 1'b1;
+      end
     end
 
     // a write of another core accepted at the same edge
@@ -915,8 +939,8 @@ module gstm_tb;
                        entry.late_valid ? $sformatf(" or %h", entry.late) : "", rsp_rdata[core]));
       if (entry.bound > 0 && latency > entry.bound)
         fail($sformatf("core %0d read latency %0d above its bound %0d", core, latency, entry.bound));
-      if (entry.exact && latency != NOMINAL_LATENCY)
-        fail($sformatf("core %0d uncontended read latency %0d, not %0d", core, latency, NOMINAL_LATENCY));
+      if (entry.latency > 0 && latency != entry.latency)
+        fail($sformatf("core %0d read latency %0d, expected %0d", core, latency, entry.latency));
       if (entry.measure) begin
         measured_reads++;
         if (latency > latency_high)
@@ -983,7 +1007,7 @@ module gstm_tb;
       if (!request[taken[i]].write)
         model_read(taken[i], request[taken[i]], write_index, write_data);
     foreach (taken[i])
-      if (request[taken[i]].write)
+      if (request[taken[i]].write && !request[taken[i]].unmodelled)
         void'(model_write(taken[i], request[taken[i]]));
   endfunction
 
@@ -1769,7 +1793,7 @@ module gstm_tb;
   endtask
 
   function automatic request_t timed(request_t request, bit exact, int bound = 0, int gap = 0);
-    request.exact = exact;
+    request.latency = exact ? NOMINAL_LATENCY : 0;
     request.measure = exact;
     request.bound = bound;
     request.gap = gap;
@@ -2098,6 +2122,31 @@ module gstm_tb;
     end
     drain();
 
+    // a core that has just been served at a bank goes after another core that reads the bank in
+    // the same cycle, since the read pointer moved past it: 6 and 7 cycles. Both then read every
+    // bank, so that an arbitration copy that missed the pointer move is seen where it serves.
+    for (int bank_index = 0; bank_index < rolled_count(BANKS); bank_index++) begin
+      pair_second = bank_index % CORES;
+      pair_first = (bank_index + 3) % CORES;
+      request = make_request(1'b0, word_in_bank(bank_index, 10), '0, 1'b1);
+      request.latency = NOMINAL_LATENCY;
+      issue(pair_second, request);
+      request = make_request(1'b0, word_in_bank(bank_index, 11), '0, 1'b1);
+      request.latency = NOMINAL_LATENCY + 1;
+      issue(pair_second, request);
+      request = make_request(1'b0, word_in_bank(bank_index, 12), '0, 1'b1);
+      request.latency = NOMINAL_LATENCY;
+      request.gap = 1;
+      issue(pair_first, request);
+      for (int k = 0; k < rolled_count(BANKS); k++) begin
+        issue_read(pair_first, word_in_bank((2 * pair_first + k + 1) % BANKS, $urandom_range(127)));
+        issue_read(pair_second, word_in_bank((2 * pair_second + k + 1) % BANKS, $urandom_range(127)));
+      end
+      while (!cores_idle())
+        @(negedge clk);
+    end
+    drain();
+
     // random reads and writes of all cores over four banks, each core writing words of its own
     // that no other core reads meanwhile
     for (int core = 0; core < rolled_count(CORES); core++)
@@ -2124,7 +2173,7 @@ module gstm_tb;
     base = response_count[5];
     wait_responses(5, base + 21, first);
     wait_responses(5, base + 120, last);
-    if (last - first > 99 * 5 / 4 + 4)
+    if (last - first > 99 * 5 / 4 + 2)
       fail($sformatf("99 reads under write pressure took %0d cycles, above four reads in five", last - first));
     drain();
     for (int writer = 0; writer < rolled_count(5); writer++)
@@ -2146,7 +2195,7 @@ module gstm_tb;
     push_expect_okay(transfer(32'h5001_0000, 32'h20, 8, 1, 256, 34));
     wait_responses(7, base + 25, first);
     wait_responses(7, base + 84, last);
-    if (last - first > 59 * 5 / 4 + 4)
+    if (last - first > 59 * 5 / 4 + 2)
       fail($sformatf("59 reads under write pressure took %0d cycles, above four reads in five", last - first));
     drain();
     wait_idle();
@@ -2333,6 +2382,11 @@ module gstm_tb;
   endtask
 
   task automatic run_swap();
+    descriptor_t tile;
+    int unsigned address;
+    logic [255:0] beat;
+    logic [31:0] status;
+    int old_half;
     int last;
     int writers;
     int row;
@@ -2365,6 +2419,36 @@ module gstm_tb;
       drain();
     end
 
+    // a transfer and a swap pushed back to back while the AXI model answers late: reads of the
+    // tile see the old half or the tile, and only the tile once STATUS shows the flip
+    axi_latency = 60;
+    tile = transfer(32'h0300_0000, 32'h100, 8, 8, 0, 16);
+    old_half = active_half;
+    push_expect_okay(tile);
+    for (int core = 0; core < rolled_count(CORES); core++)
+      for (int k = 0; k < rolled_count(200); k++) begin
+        request_t request = make_request(1'b0, $urandom_range(127), '0, 1'b1);
+        address = tile.source + 32'((request.linear / 16) * 32'h100 + (request.linear % 16) / 2 * 32);
+        beat = source_beat(address);
+        request.either = 1'b1;
+        request.either_value = request.linear % 2 == 0 ? beat[127:0] : beat[255:128];
+        request.gap = 1 + $urandom_range(2);
+        issue(core, request);
+      end
+    push_expect_okay(swap_marker());
+    start = cycle;
+    do
+      read_register(STATUS_ADDRESS, status);
+    while (status[0] == 1'(old_half) && cycle - start < 3000);
+    either_strict_after = cycle;
+    if (cores_idle())
+      fail("the tile reads ended before the flip was seen");
+    drain();
+    either_strict_after = 64'h7FFF_FFFF_FFFF_FFFF;
+    wait_idle();
+    read_back(0, 128);
+    drain();
+
     // reader words of bank 0 that hold the same data in both halves
     for (int k = 64; k < rolled_count(96); k++)
       issue_write(k % CORES, word_in_bank(0, k), seed(20, k));
@@ -2387,11 +2471,15 @@ module gstm_tb;
       axi_hold = 1'b1;
       push_expect_okay(transfer(32'h0100_0000 + 32'(round) * 32'h0010_0000, 32'h40, 1, 2, 1028, 16));
       push_expect_okay(swap_marker());
-      push_expect_okay(transfer(32'h0200_0000 + 32'(round) * 32'h0010_0000, 32'h20, 4, 1, 0, 34));
-      for (int core = 0; core < rolled_count(CORES); core++)
-        if (core < writers || core >= writers + 4)
+      push_expect_okay(transfer(32'h0200_0000 + 32'(round) * 32'h0010_0000, 32'h20, 5, 1, 0, 34));
+      for (int core = 0; core < rolled_count(CORES); core++) begin
+        if (core < writers || core >= writers + 4) begin
+          issue_read(core, 136);
+          issue_read(core, 136);
           for (int k = 0; k < rolled_count(48); k++)
             issue_read(core, word_in_bank(0, 64 + (8 * core + k) % 32));
+        end
+      end
       wait_cycles(6);
       row = 1;
       for (int j = 0; j < rolled_count(4); j++) begin
@@ -2431,6 +2519,8 @@ module gstm_tb;
         issue_read(j, word_in_bank(0, 25 + 2 * j));
       end
       issue_read(4, word_in_bank(0, 18));
+      issue_read(5, 136);
+      issue_read(6, 137);
       read_back(1028, 4);
       drain();
       swap_halves();
@@ -2442,6 +2532,40 @@ module gstm_tb;
       read_back(1028, 4);
       drain();
     end
+
+    // core 0 writes a word of the next tile at every edge around a swap while core 1 competes for
+    // the bank. Writes accepted up to the flip land in the old half before the tile, the later
+    // ones in the new half, and the bench cannot tell which is which until the end.
+    axi_latency = 1;
+    axi_hold = 1'b1;
+    push_expect_okay(transfer(32'h0400_0000, 32'h40, 1, 2, 1028, 16));
+    push_expect_okay(swap_marker());
+    push_expect_okay(transfer(32'h0500_0000, 32'h20, 1, 1, 0, 2));
+    base[0] = accepted_count[0];
+    for (int k = 0; k < rolled_count(100); k++) begin
+      request_t request = make_request(1'b1, 0, seed(90, k), 1'b1);
+      request.unmodelled = 1'b1;
+      issue(0, request);
+      request = make_request(1'b1, word_in_bank(0, 30), seed(91, k), 1'b1);
+      request.unmodelled = 1'b1;
+      issue(1, request);
+    end
+    start = cycle;
+    while (accepted_count[0] < base[0] + 10 && cycle - start < 1000)
+      @(negedge clk);
+    axi_hold = 1'b0;
+    drain();
+    wait_idle();
+    set_word(active_half, 0, pattern(90, 99));
+    set_word(active_half, word_in_bank(0, 30), pattern(91, 99));
+    forget_word(active_half ^ 1, word_in_bank(0, 30));
+    issue_read(2, 0);
+    issue_read(3, word_in_bank(0, 30));
+    drain();
+    swap_halves();
+    issue_read(2, 0);
+    issue_read(3, 1);
+    drain();
   endtask
 
   // polls TEMP after a reset: throttle must stay low until a code has arrived
