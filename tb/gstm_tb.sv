@@ -56,6 +56,7 @@ module gstm_tb;
     bit either;
     logic [127:0] either_value;
     bit unmodelled;
+    bit capture;
   } request_t;
 
   typedef struct {
@@ -71,6 +72,7 @@ module gstm_tb;
     int bound;
     int latency;
     bit measure;
+    bit capture;
   } expectation_t;
 
   typedef struct {
@@ -314,6 +316,7 @@ module gstm_tb;
   int longest_response_gap [CORES];
   longint accept_gap_from [CORES];
   longint response_gap_from [CORES];
+  logic [127:0] captured [$];
   int checked_words = 0;
   int either_words = 0;
   int unknown_words = 0;
@@ -473,6 +476,7 @@ module gstm_tb;
     request.either = 1'b0;
     request.either_value = '0;
     request.unmodelled = 1'b0;
+    request.capture = 1'b0;
     return request;
   endfunction
 
@@ -493,6 +497,7 @@ module gstm_tb;
     request.either = 1'b0;
     request.either_value = '0;
     request.unmodelled = 1'b0;
+    request.capture = 1'b0;
     return request;
   endfunction
 
@@ -588,6 +593,7 @@ module gstm_tb;
     entry.strict = request.strict;
     entry.bound = request.bound;
     entry.latency = request.latency;
+    entry.capture = request.capture;
     entry.measure = request.measure;
     if (pending_valid[index]) begin
       entry.data = pending_data[index];
@@ -951,6 +957,8 @@ module gstm_tb;
       if (response_gap_from[core] >= 0 && int'(cycle - response_gap_from[core]) > longest_response_gap[core])
         longest_response_gap[core] = int'(cycle - response_gap_from[core]);
       response_gap_from[core] = cycle;
+      if (entry.capture)
+        captured.push_back(rsp_rdata[core]);
       granted_through[core] = entry.accept_cycle;
       last_latency[core] = latency;
       last_response_cycle[core] = cycle;
@@ -2613,6 +2621,9 @@ module gstm_tb;
   endtask
 
   task automatic run_core_reset();
+    request_t request;
+    int performed;
+    int discarded;
     logic [31:0] unused;
     int response;
     int waits;
@@ -2679,7 +2690,13 @@ module gstm_tb;
     drain();
     swap_halves();
 
-    // rst_n during a core-domain write
+    // rst_n during a core-domain write, while core 3 has writes held at bank 5 by four readers
+    for (int core = 4; core < rolled_count(CORES); core++)
+      for (int k = 0; k < rolled_count(60); k++)
+        issue_read(core, word_in_bank(5, (8 * core + k) % 64));
+    for (int k = 0; k < rolled_count(12); k++)
+      issue_write(3, word_in_bank(5, 100 + k), seed(64, k));
+    wait_cycles(20);
     fork
       begin
         ahb_transfer(1'b1, CTRL_ADDRESS, 32'h0055_0102, 3'd2, unused, response, waits);
@@ -2691,6 +2708,10 @@ module gstm_tb;
         @(posedge ahb_hclk);
         #1.0;
         rst_n = 1'b0;
+        for (int core = 0; core < rolled_count(CORES); core++) begin
+          stimulus[core].delete();
+          presenting[core] = 1'b0;
+        end
         repeat (12) @(posedge clk);
         @(negedge clk);
         rst_n = 1'b1;
@@ -2698,6 +2719,34 @@ module gstm_tb;
     join
     wait_ready();
     wait_core_seen();
+
+    // the writes of core 3 that were performed are the earliest ones
+    captured.delete();
+    for (int k = 0; k < rolled_count(12); k++) begin
+      request = make_request(1'b0, word_in_bank(5, 100 + k), '0, 1'b1);
+      request.capture = 1'b1;
+      issue(3, request);
+    end
+    drain();
+    performed = 0;
+    discarded = 0;
+    for (int k = 0; k < rolled_count(12); k++) begin
+      if (k >= captured.size())
+        break;
+      if (captured[k] == pattern(64, k)) begin
+        performed++;
+        if (discarded > 0)
+          fail($sformatf("write %0d of core 3 performed after an earlier one was discarded by rst_n", k));
+      end
+      else if (captured[k] == pattern(62, word_in_bank(5, 100 + k))) begin
+        discarded++;
+      end
+      else begin
+        fail($sformatf("word of write %0d of core 3 holds neither its old nor its new data after rst_n", k));
+      end
+    end
+    if (captured.size() != 12 || performed == 0 || discarded == 0)
+      fail($sformatf("rst_n found %0d of core 3's writes performed and %0d discarded", performed, discarded));
     check_first_code(1'b1);
 
     // rst_n during a push
