@@ -22,3 +22,17 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
+
+# the partition is tested where it stands, so the top's other macros must be known to its bench
+[[macro]]
+name = "fakeram_32x46"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["views/fakeram7_64x256.v"]
+
+[[macro]]
+name = "thermal_sensor"
+lef = "views/thermal_sensor.lef"
+lib = { slow = "views/thermal_sensor_ss.lib", typical = "views/thermal_sensor_tt.lib", fast = "views/thermal_sensor_ff.lib" }
+model = ["views/thermal_sensor.v"]
