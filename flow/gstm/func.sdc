@@ -16,8 +16,10 @@ create_clock -name hclk -period 2500 [get_ports ahb_hclk]
 set_clock_uncertainty 75 [get_clocks hclk]
 
 # functional mode
-# scan_mode low selects the divided clock at the sensor clock muxes
+# scan_mode low selects the divided clock at the sensor clock muxes, and the scan enable
+# stays low outside shift, where shift.sdc times the scan paths
 set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
 
 source flow/gstm/crossings.sdc
 
@@ -31,3 +33,7 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_64x256 */fa
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram_32x46}]
 
 source flow/gstm/budgets.sdc
+
+# scan data moves only in shift, which shift.sdc times, so the chain ends carry nothing here
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
