@@ -317,6 +317,7 @@ module gstm_tb;
   longint accept_gap_from [CORES];
   longint response_gap_from [CORES];
   logic [127:0] captured [$];
+  longint captured_cycle [$];
   int checked_words = 0;
   int either_words = 0;
   int unknown_words = 0;
@@ -359,6 +360,7 @@ module gstm_tb;
   int axi_stall_percent = 0;
   bit axi_hold = 1'b0;
   bit axi_block = 1'b0;
+  int axi_credit = 0;
   bit axi_interleave = 1'b0;
   bit axi_exokay = 1'b0;
   int axi_error_at = -1;
@@ -374,6 +376,7 @@ module gstm_tb;
   logic [7:0] waiting_length;
   logic waiting_id;
   bit axi_error_delivered = 1'b0;
+  longint beat_cycle = 0;
   longint axi_error_cycle = 0;
   int axi_total_bursts = 0;
   expected_burst_t expected_bursts [$];
@@ -957,8 +960,10 @@ module gstm_tb;
       if (response_gap_from[core] >= 0 && int'(cycle - response_gap_from[core]) > longest_response_gap[core])
         longest_response_gap[core] = int'(cycle - response_gap_from[core]);
       response_gap_from[core] = cycle;
-      if (entry.capture)
+      if (entry.capture) begin
         captured.push_back(rsp_rdata[core]);
+        captured_cycle.push_back(entry.accept_cycle);
+      end
       granted_through[core] = entry.accept_cycle;
       last_latency[core] = latency;
       last_response_cycle[core] = cycle;
@@ -1076,6 +1081,8 @@ module gstm_tb;
       void'(expected_bursts.pop_front());
     end
     axi_expected_id = ~axi_arid;
+    if (axi_block && axi_credit > 0)
+      axi_credit--;
     burst.serial = burst_serial++;
     burst.id = axi_arid;
     burst.address = axi_araddr;
@@ -1095,6 +1102,7 @@ module gstm_tb;
     int position = burst_position(beat_serial);
     int unsigned address;
     beat_showing = 1'b0;
+    beat_cycle = cycle;
     if (position < 0)
       return;
     address = bursts[position].address + 32'(32 * bursts[position].sent);
@@ -1168,7 +1176,7 @@ module gstm_tb;
       beat_showing = 1'b0;
       return;
     end
-    axi_arready = !axi_block && $urandom_range(99) >= axi_stall_percent;
+    axi_arready = (!axi_block || axi_credit > 0) && $urandom_range(99) >= axi_stall_percent;
     if (!beat_showing && !axi_hold && $urandom_range(99) >= axi_gap_percent) begin
       int choices [$];
       foreach (bursts[i]) begin
@@ -2032,6 +2040,70 @@ module gstm_tb;
     expect_register(DROPS_ADDRESS, 32'd0);
   endtask
 
+  // The held core reads the bank once, so that the read pointer lies just past it, and then reads
+  // word together with the helper, which is ahead in priority and wins. One edge later the loaders
+  // read loaded_word while the held read still waits. Merged reads are served together, so every
+  // latency follows from the pointer rules.
+  task automatic held_read(int bank, int held, int helper, bit [CORES-1:0] loaders, int word, int loaded_word);
+    request_t request;
+    bit same = word == loaded_word;
+    bit held_first;
+    int first_loader = -1;
+    for (int k = 1; k < CORES && first_loader < 0; k++)
+      if (loaders[(held + 1 + k) % CORES])
+        first_loader = (held + 1 + k) % CORES;
+    held_first = helper == (held + CORES - 1) % CORES;
+    request = make_request(1'b0, word_in_bank(bank, 51), '0, 1'b1);
+    request.latency = NOMINAL_LATENCY;
+    issue(held, request);
+    request = make_request(1'b0, word_in_bank(bank, word), '0, 1'b1);
+    request.latency = NOMINAL_LATENCY + (same || held_first ? 1 : 2);
+    issue(held, request);
+    request = make_request(1'b0, word_in_bank(bank, 76), '0, 1'b1);
+    request.latency = NOMINAL_LATENCY;
+    request.gap = 1;
+    issue(helper, request);
+    for (int core = 0; core < rolled_count(CORES); core++) begin
+      if (!loaders[core])
+        continue;
+      request = make_request(1'b0, word_in_bank(bank, loaded_word), '0, 1'b1);
+      request.latency = NOMINAL_LATENCY + (!same && held_first ? 1 : 0);
+      request.gap = 2;
+      issue(core, request);
+    end
+    while (!cores_idle())
+      @(negedge clk);
+    for (int core = 0; core < rolled_count(CORES); core++)
+      if (loaders[core] && last_response_cycle[core] != last_response_cycle[first_loader])
+        fail($sformatf("reads of one word at bank %0d by cores %0d and %0d returned in different cycles", bank, core,
+                       first_loader));
+    if (same && last_response_cycle[held] != last_response_cycle[first_loader])
+      fail($sformatf("read of core %0d held at bank %0d returned apart from the reads of its word that arrived later",
+                     held, bank));
+  endtask
+
+  // every core takes the held place at one bank of every column, with the other cores reading
+  // its word or another one. The words 0 and 127 of a bank differ in every address bit.
+  task automatic held_reads();
+    int bank;
+    int below;
+    int above;
+    int word;
+    int loaded_word;
+    for (int column = 0; column < rolled_count(BANKS / 2); column++)
+      for (int held = 0; held < rolled_count(CORES); held++) begin
+        bank = 2 * column + (held + column) % 2;
+        below = (held + CORES - 1) % CORES;
+        above = (held + 1) % CORES;
+        for (int variant = 0; variant < rolled_count(3); variant++) begin
+          word = variant == 0 ? 127 : variant == 1 ? 0 : 85;
+          loaded_word = variant == 2 ? 42 : word;
+          held_read(bank, held, below, ~(CORES'(1) << held | CORES'(1) << below), word, loaded_word);
+          held_read(bank, held, above, CORES'(1) << below, word, loaded_word);
+        end
+      end
+  endtask
+
   task automatic run_merge_aging();
     int bank;
     int word;
@@ -2155,6 +2227,10 @@ module gstm_tb;
     end
     drain();
 
+    // reads that reach a bank while an earlier read of their word waits there
+    held_reads();
+    drain();
+
     // random reads and writes of all cores over four banks, each core writing words of its own
     // that no other core reads meanwhile
     for (int core = 0; core < rolled_count(CORES); core++)
@@ -2244,6 +2320,19 @@ module gstm_tb;
       for (int k = 0; k < rolled_count(8); k++)
         issue_read((core + 1) % CORES, word_in_bank(9, 8 * core + k));
     drain();
+
+    // held reads again in the other half, where the half bit of every word address is the other
+    swap_halves();
+    for (int bank = 0; bank < rolled_count(BANKS); bank++) begin
+      issue_write(bank % CORES, word_in_bank(bank, 51), seed(80, bank));
+      issue_write(bank % CORES, word_in_bank(bank, 76), seed(81, bank));
+      issue_write(bank % CORES, word_in_bank(bank, 127), seed(82, bank));
+      issue_write(bank % CORES, word_in_bank(bank, 0), seed(83, bank));
+      issue_write(bank % CORES, word_in_bank(bank, 85), seed(84, bank));
+      issue_write(bank % CORES, word_in_bank(bank, 42), seed(85, bank));
+    end
+    drain();
+    held_reads();
   endtask
 
   task automatic run_partitions();
@@ -2387,6 +2476,185 @@ module gstm_tb;
     swap_halves();
     read_back(1696, 352);
     drain();
+
+    // pushes that land while the engine takes the descriptor before them from the queue. The
+    // engine waits at the address channel with one descriptor queued behind, and one burst is let
+    // through at a growing delay after each push's address phase, so that the engine reads the
+    // queue at every offset from the push.
+    axi_latency = 2;
+    axi_block = 1'b1;
+    push_expect_okay(transfer(32'h1C00_0000, 32'h20, 1, 1, 0, 2));
+    push_expect_okay(transfer(32'h1C00_1000, 32'h20, 1, 1, 2, 2));
+    for (int delay = 0; delay < rolled_count(24); delay++) begin
+      start = cycle;
+      while (!axi_arvalid && cycle - start < 1000)
+        @(negedge clk);
+      fork
+        push_expect_okay(transfer(32'h1C00_0000 + 32'(delay + 2) * 32'h1000, 32'h20, 1, 1, 2 * (delay + 2), 2));
+        begin
+          do
+            @(posedge ahb_hclk);
+          while (!(ahb_hsel && ahb_htrans[1] && ahb_hready && ahb_haddr == PUSH_ADDRESS));
+          repeat (delay) @(posedge clk);
+          axi_credit = 1;
+        end
+      join
+    end
+    axi_block = 1'b0;
+    wait_idle();
+    swap_halves();
+    read_back(0, 52);
+    drain();
+
+    // an error beat that arrives while the engine takes the next descriptor from the queue. The
+    // next descriptor runs whole or not at all, and the engine stops in every case.
+    axi_error_beat = 0;
+    axi_error_partner = 1'b0;
+    for (int latency = 0; latency < rolled_count(12); latency++) begin
+      descriptor_t next;
+      axi_block = 1'b1;
+      axi_latency = latency;
+      axi_error_at = axi_burst_count;
+      push_expect_okay(transfer(32'h1D00_0000 + 32'(latency) * 32'h1000, 32'h20, 1, 1, 1400 + 4 * latency, 2));
+      next = transfer(32'h1E00_0000 + 32'(latency) * 32'h1000, 32'h20, 1, 1, 1402 + 4 * latency, 2);
+      next.maybe = 1'b1;
+      push_expect_okay(next);
+      forget_bursts(descriptor_serial - 1, 1'b1);
+      start = cycle;
+      while (!axi_arvalid && cycle - start < 1000)
+        @(negedge clk);
+      axi_block = 1'b0;
+      start = cycle;
+      do
+        read_register(STATUS_ADDRESS, status);
+      while (!status[3] && cycle - start < 2000);
+      if (!status[3])
+        fail($sformatf("STATUS.axi_error not set after an error beat %0d cycles after its burst", latency));
+      bursts_seen = axi_total_bursts;
+      wait_cycles(40);
+      if (axi_total_bursts != bursts_seen)
+        fail("the engine issued bursts while stopped by an error");
+      axi_error_at = -1;
+      axi_error_delivered = 1'b0;
+      abandon_descriptor();
+      write_register(STATUS_ADDRESS, 32'h0000_0008);
+      wait_idle();
+    end
+    swap_halves();
+    read_back(1400, 48);
+    drain();
+  endtask
+
+  // One swap with a core write of the old half held at bank 0 behind writes of the new half. The
+  // readers read word 85 of bank 0 throughout, whose halves differ, so that their data shows the
+  // flip edge F. flip_delay keeps F less the edge that took the last beat before the marker, as
+  // measured in the previous call. The holder writes word 0, the first word of the next tile, at
+  // F, and the four cores above it write their own words of bank 0 from the next edge on. A write
+  // of the holder at the bank beforehand puts them ahead of it in priority, so its write waits long
+  // after every other request of the old half has gone. It must still land before the tile. A
+  // holder of -1 only measures F.
+  int swap_serial = 0;
+
+  task automatic held_write_swap(int holder, inout int flip_delay);
+    request_t request;
+    int reader_word = word_in_bank(0, 5);
+    int reader;
+    int writer;
+    logic [127:0] old_value;
+    logic [127:0] new_value;
+    longint last_beat;
+    longint accept_at;
+    longint flip = -1;
+    longint first_new = -1;
+    int serial = swap_serial++;
+    old_value = word_value[physical_index(active_half, reader_word, 4 + row_width)];
+    new_value = word_value[physical_index(active_half ^ 1, reader_word, 4 + row_width)];
+    if (!word_known[physical_index(active_half, reader_word, 4 + row_width)]
+        || !word_known[physical_index(active_half ^ 1, reader_word, 4 + row_width)] || old_value == new_value)
+      fail("word 85 does not hold known and different data in the two halves");
+    if (holder >= 0) begin
+      issue_write(holder, word_in_bank(0, 50), seed(120, serial));
+      drain();
+    end
+
+    axi_latency = 1;
+    axi_hold = 1'b1;
+    push_expect_okay(transfer(32'h0600_0000 + 32'(serial) * 32'h1000, 32'h40, 1, 1, 1028, 16));
+    push_expect_okay(swap_marker());
+    push_expect_okay(transfer(32'h0700_0000 + 32'(serial) * 32'h1000, 32'h20, 1, 1, 0, 2));
+    captured.delete();
+    captured_cycle.delete();
+    for (int k = 0; k < rolled_count(3); k++) begin
+      reader = holder < 0 ? k : (holder + 5 + k) % CORES;
+      for (int i = 0; i < rolled_count(120); i++) begin
+        request = make_request(1'b0, reader_word, '0, 1'b1);
+        request.either = 1'b1;
+        request.either_value = new_value;
+        request.capture = 1'b1;
+        issue(reader, request);
+      end
+    end
+    wait_cycles(20);
+    last_beat = beat_cycle;
+    axi_hold = 1'b0;
+    while (beat_cycle == last_beat)
+      @(negedge clk);
+    last_beat = beat_cycle;
+
+    // the driver presents a request at the falling edge after it is issued
+    if (holder >= 0) begin
+      accept_at = beat_cycle + flip_delay;
+      do begin
+        @(posedge clk);
+        #(period_ns / 4);
+      end while (cycle < accept_at - 1);
+      request = make_request(1'b1, 0, seed(121, serial), 1'b1);
+      request.unmodelled = 1'b1;
+      issue(holder, request);
+      for (int k = 1; k < rolled_count(5); k++) begin
+        writer = (holder + k) % CORES;
+        for (int i = 0; i < rolled_count(6); i++) begin
+          request = make_request(1'b1, word_in_bank(0, 40 + writer), seed(122 + i, serial), 1'b1);
+          request.unmodelled = 1'b1;
+          request.gap = i == 0 ? 1 : 0;
+          issue(writer, request);
+        end
+      end
+    end
+    while (!cores_idle())
+      @(negedge clk);
+
+    // the readers find F: every read accepted up to F sees the old half and every later one the new
+    foreach (captured[i]) begin
+      if (captured[i] == old_value) begin
+        if (first_new >= 0 && captured_cycle[i] > first_new)
+          fail($sformatf("read accepted at cycle %0d saw the old half after one accepted at cycle %0d saw the new",
+                         captured_cycle[i], first_new));
+        if (captured_cycle[i] > flip)
+          flip = captured_cycle[i];
+      end
+      else if (first_new < 0 || captured_cycle[i] < first_new) begin
+        first_new = captured_cycle[i];
+      end
+    end
+    if (flip < 0 || first_new < 0)
+      fail("the readers did not see the flip");
+    else
+      flip_delay = int'(flip - last_beat);
+    if (holder >= 0 && last_accept_cycle[holder] > flip)
+      $display("note: the held write of core %0d was accepted after the flip", holder);
+
+    // the tile lands over the held write in the old half, and the new half is not defined at the
+    // words that were written around the flip
+    wait_idle();
+    for (int k = 1; k < rolled_count(5) && holder >= 0; k++)
+      for (int half = 0; half < 2; half++)
+        forget_word(half, word_in_bank(0, 40 + (holder + k) % CORES));
+    forget_word(active_half, 0);
+    swap_halves();
+    issue_read(0, 0);
+    issue_read(1, 1);
+    drain();
   endtask
 
   task automatic run_swap();
@@ -2404,11 +2672,19 @@ module gstm_tb;
     int base [CORES];
     bit all_taken;
     longint start;
+    int flip_delay = 0;
     fill(0, 512, 10);
     drain();
     swap_halves();
     fill(0, 512, 11);
     drain();
+
+    // a held write of the old half across a swap, for four holders in both halves
+    held_write_swap(-1, flip_delay);
+    for (int round = 0; round < rolled_count(8); round++) begin
+      held_write_swap(round / 2, flip_delay);
+      swap_halves();
+    end
 
     // descriptor, swap and descriptor with the engine busy, at short and long latency
     for (int round = 0; round < rolled_count(2); round++) begin
@@ -2879,6 +3155,7 @@ module gstm_tb;
     logic [31:0] last_code;
     int response;
     int pushes;
+    int bursts_seen;
     longint start;
     logic [11:0] unmapped [4] = '{12'h02C, 12'h030, 12'h100, 12'hFFC};
     expect_register(TEMP_ADDRESS, 32'd0);
@@ -2970,6 +3247,43 @@ module gstm_tb;
       fail($sformatf("swap into a full queue answered %s", response_name(response)));
     axi_block = 1'b0;
     wait_idle();
+
+    // with the engine stopped by an error response the queue takes exactly 16 descriptors and
+    // refuses the 17th. Once the error is cleared the 16 run in order, each with its own data.
+    axi_error_at = axi_burst_count;
+    axi_error_beat = 0;
+    axi_error_partner = 1'b0;
+    push_expect_okay(transfer(32'h6300_0000, 32'h20, 1, 1, 1900, 2));
+    start = cycle;
+    do
+      read_register(STATUS_ADDRESS, value);
+    while (!value[3] && cycle - start < 5000);
+    if (!value[3])
+      fail("STATUS.axi_error not set after an error response");
+    axi_error_at = -1;
+    bursts_seen = axi_total_bursts;
+    for (int k = 0; k < rolled_count(16); k++)
+      push_expect_okay(transfer(32'h6400_0000 + 32'(k) * 32'h2000, 32'h40, 2, 1 + k % 2, 128 * k, 16));
+    push(transfer(32'h6500_0000, 32'h40, 2, 2, 120, 16), response);
+    if (response != ERROR)
+      fail($sformatf("17th push into a queue stopped by an error answered %s", response_name(response)));
+    push(swap_marker(), response);
+    if (response != ERROR)
+      fail($sformatf("swap into a full queue answered %s", response_name(response)));
+    expect_register(STATUS_ADDRESS, 32'h0000_000A, 32'h0000_1F0E);
+    if (axi_total_bursts != bursts_seen)
+      fail("the engine issued bursts while stopped by an error");
+    axi_error_delivered = 1'b0;
+    abandon_descriptor();
+    write_register(STATUS_ADDRESS, 32'h0000_0008);
+    wait_idle();
+    swap_halves();
+    for (int k = 0; k < rolled_count(16); k++)
+      for (int word = 0; word < rolled_count(8); word++)
+        if (word % 4 < 2 * (1 + k % 2))
+          issue_read(k % CORES, 128 * k + 16 * (word / 4) + word % 4);
+    drain();
+    swap_halves();
 
     // a misaligned descriptor sets desc_error, cleared by writing a one
     push_expect_okay(transfer(32'h6100_0010, 32'h20, 1, 1, 100, 2));
