@@ -32,14 +32,14 @@ $(PARTITION)_ENV := LEVEL=$(PARTITION) RESULTS=$(PARTITION_DIR) THREADS=$(THREAD
   SYNTH_LIBS="$(KIT)/lib/NLDM/fakeram_256x128.lib" \
   MACRO_LEFS="$(KIT)/lef/fakeram_256x128.lef" \
   MACRO_LIBS="$(KIT)/lib/NLDM/fakeram_256x128.lib" \
-  TOP_LAYER=M5 PLACE_DENSITY=0.60 SETUP_MARGIN=60
+  TOP_LAYER=M5 PLACE_DENSITY=0.60 SETUP_MARGIN=60 GROUTE_ROUNDS=50
 $(TOP)_ENV := LEVEL=$(TOP) RESULTS=$(TOP_DIR) THREADS=$(THREADS) PERIOD_PS=909 \
   RTL="$(TOP_RTL)" HARDENED="$(PARTITION)" HARDENED_RTL="$(PARTITION_RTL)" \
   SYNTH_LIBS="$(KIT)/lib/NLDM/fakeram7_64x256.lib $(KIT)/lib/NLDM/fakeram_32x46.lib $(KIT)/lib/NLDM/fakeram_256x128.lib \
     views/thermal_sensor_ss.lib" \
   MACRO_LEFS="$(KIT)/lef/fakeram7_64x256.lef $(KIT)/lef/fakeram_32x46.lef views/thermal_sensor.lef $(PARTITION_DIR)/$(PARTITION).lef" \
   MACRO_LIBS="$(KIT)/lib/NLDM/fakeram7_64x256.lib $(KIT)/lib/NLDM/fakeram_32x46.lib views/thermal_sensor_CORNER.lib $(PARTITION_DIR)/$(PARTITION)_CORNER.lib" \
-  TOP_LAYER=M7 PLACE_DENSITY=0.55 PLACE_ROUTABILITY=0 SETUP_MARGIN=60
+  TOP_LAYER=M7 PLACE_DENSITY=0.55 PLACE_ROUTABILITY=0 SETUP_MARGIN=60 GROUTE_ROUNDS=3
 
 # A stage reruns only when the content of its inputs or the level's settings change: the
 # recipe of NAME.sha256 rewrites that file, and so touches it, only when the sums differ.

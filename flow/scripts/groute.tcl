@@ -4,7 +4,10 @@ read_constraints func
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
 
-global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
+# the top stops after a few rounds of overflow repair, since each round takes minutes there
+# and the first rounds already show where the transport budget is short
+global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose \
+  -congestion_iterations $::env(GROUTE_ROUNDS)
 
 # timing on the routes
 estimate_parasitics -global_routing
