@@ -358,7 +358,8 @@ module gstm_prefetch
   assign take = (state == IDLE) && !queue_empty && !axi_error && !error_pending;
   assign fetch = take;
   assign pop = (state == DECIDE) && !error_pending;
-  assign raise = (state == ISSUE) && !error_pending && !buffer_busy[next_buffer];
+  // a beat with an error response blocks a new burst in the cycle before error_pending is set
+  assign raise = (state == ISSUE) && !error_pending && !(beat_valid && beat_error) && !buffer_busy[next_buffer];
   assign flip = (state == SWAP_DRAIN) && !error_pending && !(|buffer_busy) && !wr_valid && own_idle;
 
   always_ff @(posedge clk) begin
