@@ -127,3 +127,6 @@ FORCE:
 
 # model checking and the reference model, outside CI
 include model/model.mk
+
+# floorplan, scan and flow checks
+include scripts/checks.mk

@@ -15,3 +15,12 @@ check-faults: $(BUILD)/gstm_bank_group/3_place.odb $(BUILD)/gstm/2_1_floorplan.o
 	BUILD=$(BUILD) tests/run_check_faults.sh
 
 .PHONY: check-floorplan-gstm_bank_group check-floorplan-gstm check-floorplan check-faults
+
+# every flow check must stop its stage of the partition on a planted fault
+check-flow-faults: $(BUILD)/gstm_bank_group/2_2_scan.odb
+	BUILD=$(BUILD) THREADS=$(THREADS) tests/run_flow_faults.sh
+
+# the partition through global placement, whose stages stop on the flow checks
+ci-flow: gstm_bank_group-global check-flow-faults
+
+.PHONY: check-flow-faults ci-flow

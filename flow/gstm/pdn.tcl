@@ -59,7 +59,5 @@ add_pdn_connect -grid sensor -layers {M5 M6}
 add_pdn_connect -grid sensor -layers {M6 M9} -cut_pitch {0.34 0.08}
 
 pdngen
-foreach net {VDD VSS VDD_SENSE} {
-  check_power_grid -net $net
-}
+check_supplies {VDD VSS VDD_SENSE}
 save_checkpoint 2_3_pdn.odb

@@ -22,6 +22,5 @@ define_pdn_grid -name macros -voltage_domains Core -macro -cells fakeram_256x128
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
-check_power_grid -net VDD
-check_power_grid -net VSS
+check_supplies {VDD VSS}
 save_checkpoint 2_3_pdn.odb

@@ -16,5 +16,6 @@ global_placement -timing_driven {*}$routability -density $::env(PLACE_DENSITY)
 # scan chains by location
 source flow/scripts/stitch.tcl
 source flow/$level/chains.tcl
+check_endpoints
 
 save_checkpoint 3_1_global.odb

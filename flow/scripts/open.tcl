@@ -44,9 +44,92 @@ proc save_checkpoint {name} {
   file rename -force $results/$name.tmp $results/$name
 }
 
+# the timer only warns about a constraint that matches nothing, so its messages are counted
 proc read_constraints {mode} {
   global level
+  utl::teeStringBegin
   read_sdc flow/$level/$mode.sdc
+  set messages [utl::teeStringEnd]
+  set unmatched [regexp -all -line {^\[WARNING STA-\d+\] .*(not found|no valid objects)} $messages]
+  if {$unmatched > 0} {
+    error "flow/$level/$mode.sdc: $unmatched constraints match nothing"
+  }
+}
+
+# flow checks
+# the first flop of each chain is timed in shift only, since the functional mode cuts the
+# scan inputs, so scan inputs that reach a scan pin are subtracted from the count
+proc check_endpoints {} {
+  set chain_heads 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          incr chain_heads
+        }
+      }
+    }
+  }
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock
+  set messages [utl::teeStringEnd]
+  set count [expr {-$chain_heads}]
+  foreach {line number} [regexp -all -inline {There (?:are|is) (\d+)} $messages] {
+    incr count $number
+  }
+  if {$count > 0} {
+    error "$count endpoints are unconstrained or unclocked beyond the $chain_heads chain heads"
+  }
+}
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set illegal 0
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {![$inst isPlaced] || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] \
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "macro [$inst getName] is unplaced or leaves the core"
+      incr illegal
+    }
+  }
+  foreach first $macros {
+    foreach second [lrange $macros [expr {[lsearch -exact $macros $first] + 1}] end] {
+      set a [$first getBBox]
+      set b [$second getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        puts "macros [$first getName] and [$second getName] overlap"
+        incr illegal
+      }
+    }
+  }
+  if {$illegal > 0} {
+    error "$illegal illegal macro placements"
+  }
+}
+
+proc check_supplies {nets} {
+  foreach net $nets {
+    check_power_grid -net $net
+  }
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    error "$open instance supply pins are unconnected"
+  }
 }
 
 # the platform's small cells stay out of repair, and DFFHQx4 has no scan twin
