@@ -5,7 +5,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # outline
 # four rows are kept clear at the north and south edges for the pins
-set die_width 888.0
+set die_width 945.312
 set die_height 148.0
 set row_height 0.27
 set site_width 0.054
@@ -36,10 +36,10 @@ proc on_grid {value} {
 }
 
 # partition row
-# west region 0 to 60, P0, 12 um channel, P1, sensor slot, P2, 12 um channel, P3, and an
-# east region to 888; partitions all in R0, west to east by instance name
+# west region 0 to 59.9, P0, 12 um channel, P1, sensor slot, P2, 12 um channel, P3, and an
+# east region that mirrors the west one; partitions all in R0, west to east by instance name
 set partition_bottom 25.92
-set partition_left {60 249 462 651}
+set partition_left {59.904 263.232 490.752 694.08}
 set partitions [find_instances gstm_bank_group]
 if {[llength $partitions] != 4} {
   error "expected four partitions, found [llength $partitions]"
@@ -60,12 +60,13 @@ foreach partition $partitions left $partition_left {
     -orientation R0 -exact
 }
 
-# thermal sensor in the slot, centred at (444, 74)
+# thermal sensor in the slot, centred at the strip's midpoint
 set sensor [lindex [find_instances thermal_sensor] 0]
 set sensor_master [[lindex $sensor 1] getMaster]
 set sensor_width [expr {[$sensor_master getWidth] / double($dbu)}]
 set sensor_height [expr {[$sensor_master getHeight] / double($dbu)}]
-set sensor_left [expr {floor((444 - $sensor_width / 2) / 0.048 + 0.5) * 0.048}]
+set middle [expr {$die_width / 2}]
+set sensor_left [expr {floor(($middle - $sensor_width / 2) / 0.048 + 0.5) * 0.048}]
 set sensor_bottom [expr {74 - $sensor_height / 2}]
 place_macro -macro_name [lindex $sensor 0] -location [list $sensor_left $sensor_bottom] -orientation R0 -exact
 
@@ -126,14 +127,15 @@ proc place_row_of_pins {pins layers direction centre pitch edge} {
   }
 }
 
+set partition_width [expr {[[[lindex $partitions 0 1] getMaster] getWidth] / double($dbu)}]
 foreach partition $partitions left $partition_left group {0 1 2 3} {
-  set centre [expr {[on_grid $left] + 88.5}]
+  set centre [expr {[on_grid $left] + $partition_width / 2}]
   place_row_of_pins [core_pins $group] {M5 M7} x $centre 0.48 $die_height
   place_row_of_pins [core_pins [expr {$group + 4}]] {M5 M7} x $centre 0.48 0
 }
 
 # clock and reset enter at the south edge under the sensor slot
-place_row_of_pins {rst_n clk} {M5} x 444 0.96 0
+place_row_of_pins {rst_n clk} {M5} x $middle 0.96 0
 
 # west edge, north to south: AXI, throttle, AHB, scan; on M6 over the buffer stack
 proc port_bits {block pattern} {
@@ -168,6 +170,8 @@ if {$unplaced > 0} {
 # the rows stop 3 um short of every block, which is the sensor's keep-out
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 3 -halo_width_y 3
+
+check_macros
 
 report_design_area
 save_checkpoint 2_1_floorplan.odb

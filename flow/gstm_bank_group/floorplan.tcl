@@ -4,7 +4,9 @@ set block [ord::get_db_block]
 
 # outline
 # one row height is kept clear at the north and south edges for the pins
-set die_width 177.0
+# the width gives 54% utilization after scan replacement, and 12 um channels between
+# copies whose left edges lie on the top's 0.576 um block grid
+set die_width 191.328
 set die_height 96.0
 set row_height 0.27
 set core_bottom [expr {4 * $row_height}]
@@ -149,6 +151,10 @@ if {$unplaced > 0} {
 # taps and rows clear of the macros
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 2 -halo_width_y 2
+
+# flow checks
+check_macros
+check_endpoints
 
 report_design_area
 save_checkpoint 2_1_floorplan.odb
