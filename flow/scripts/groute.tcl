@@ -27,7 +27,13 @@ if {[gui::enabled]} {
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   gui::set_heatmap Routing ShowLegend 1
   gui::set_heatmap Routing rebuild
-  save_image -area $area -resolution [expr {[lindex $area 2] / 1800.0}] $reports/congestion.png
+  save_image -area $area -resolution [expr {[lindex $area 2] / 1000.0}] $reports/congestion.png
+
+  # layout picture
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Layers/*" visible false
+  save_image -area $area -resolution [expr {[lindex $area 2] / 1000.0}] $reports/layout.png
 }
 
 save_checkpoint 5_1_grt.odb
