@@ -22,18 +22,21 @@ if {[gui::enabled]} {
   set die [$block getDieArea]
   set dbu [$block getDbUnitsPerMicron]
   set area [list 0 0 [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+
+  # about 150,000 pixels keep each picture under 300 kB
+  set resolution [expr {sqrt([lindex $area 2] * [lindex $area 3] / 150000.0)}]
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/Macro" visible true
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   gui::set_heatmap Routing ShowLegend 1
   gui::set_heatmap Routing rebuild
-  save_image -area $area -resolution [expr {[lindex $area 2] / 1000.0}] $reports/congestion.png
+  save_image -area $area -resolution $resolution $reports/congestion.png
 
   # layout picture
   gui::set_display_controls "Heat Maps/Routing Congestion" visible false
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Layers/*" visible false
-  save_image -area $area -resolution [expr {[lindex $area 2] / 1000.0}] $reports/layout.png
+  save_image -area $area -resolution $resolution $reports/layout.png
 }
 
 save_checkpoint 5_1_grt.odb
