@@ -33,9 +33,11 @@ if {[gui::enabled]} {
   save_image -area $area -resolution $resolution $reports/congestion.png
 
   # layout picture
+  # standard cells are below a pixel at this scale, so their density stands in for them
   gui::set_display_controls "Heat Maps/Routing Congestion" visible false
-  gui::set_display_controls "Instances/*" visible true
-  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  gui::set_heatmap Placement ShowLegend 0
+  gui::set_heatmap Placement rebuild
   save_image -area $area -resolution $resolution $reports/layout.png
 }
 
