@@ -130,3 +130,6 @@ include model/model.mk
 
 # floorplan, scan and flow checks
 include scripts/checks.mk
+
+# checks of every landing
+include ci.mk
