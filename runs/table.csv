@@ -4,4 +4,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct
 948604c,2026-12-20,gstm,place,-99.7,-232.7,n/a,n/a,n/a,76923,59
 948604c,2026-12-20,gstm,groute,-369.4,-185086.7,n/a,636901,n/a,76923,59
 2548adc,2026-12-20,gstm_bank_group,place,8.0,0.0,n/a,n/a,n/a,10275,57.3
-d0171d6,2026-12-20,gstm_bank_group,groute,-23.1,-146.7,n/a,0,n/a,10275,57.3
+c7663d3,2026-12-20,gstm_bank_group,groute,-23.1,-146.7,n/a,0,n/a,10275,57.3
+d0171d6,2026-12-20,gstm,place,-129.5,-858.0,n/a,n/a,n/a,82471,60
+d0171d6,2026-12-20,gstm,groute,-465.7,-87938.9,n/a,711560,n/a,82471,60
