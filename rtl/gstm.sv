@@ -169,9 +169,32 @@ module gstm
 
   always_ff @(posedge clk) begin
     reset_stage_n <= core_reset_n;
-    group_stage_n <= {NUM_GROUPS{reset_stage_n}};
-    port_stage_n <= {NUM_CORES{reset_stage_n}};
+  end
+
+  // second stage, one register beside each destination
+  // keep stops synthesis from merging the equal registers into one that
+  // drives the whole strip, which placed at -129.5 ps
+  for (genvar g = 0; g < NUM_GROUPS; g++) begin : gen_group_stage
+    (* keep *)
+    always_ff @(posedge clk) begin
+      group_stage_n[g] <= reset_stage_n;
+    end
+  end
+
+  for (genvar c = 0; c < NUM_CORES; c++) begin : gen_port_stage
+    (* keep *)
+    always_ff @(posedge clk) begin
+      port_stage_n[c] <= reset_stage_n;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
     west_stage_n <= reset_stage_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
     sensor_stage_n <= reset_stage_n;
   end
 

@@ -120,6 +120,20 @@ module gstm_core_port
 
   assign head = entry[read_pointer];
 
+  // local copy of the row width
+  // the register sits beside the mapper, since the field comes from the west end.
+  // keep stops synthesis from merging the eight copies. the width may change
+  // only while no request is in flight, so the extra cycle is not seen.
+  logic [1:0] local_row_width;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      local_row_width <= '0;
+    else
+      local_row_width <= row_width;
+  end
+
   // mapper on the head entry
   logic [BANK_BITS-1:0] head_bank;
   logic [ADDR_BITS-1:0] head_addr;
@@ -130,7 +144,7 @@ module gstm_core_port
     .dx(head.dx),
     .dy(head.dy),
     .write(head.write),
-    .row_width(row_width),
+    .row_width(local_row_width),
     .half(head.half),
     .bank(head_bank),
     .addr(head_addr),
