@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-Gampaha-STM is delivered as a routed strip of 888 x 148 um that abuts the rows of vision cores
+Gampaha-STM is delivered as a routed strip of 945.312 x 148 um that abuts the rows of vision cores
 on its north and south edges. It contains four instances of the hardened partition
 ``gstm_bank_group`` and the analog team's thermal sensor. The ports and their behaviour are
 specified in the Interface specification, and the block's construction in the block plan.
@@ -112,7 +112,7 @@ instances differ only in ``group_index[1:0]``, which the top ties to 0 to 3 from
    * - item
      - value
    * - outline
-     - 177 x 96 um
+     - 191.328 x 96 um
    * - routing layers
      - M1 to M5, M6 and above free for the top
    * - signal pins
@@ -143,8 +143,12 @@ leave the 27 ps setup uncertainty to the side that owns the register.
      - 550
      - latest arrival at the pin, leaving the partition 332 ps to its input registers
    * - ``rst_n``
-     - 550
-     - as the request inputs
+     - 300
+     - latest arrival, earlier than the requests because it enters the copies' load enables;
+       the top drives it from a stage register placed beside the partition
+   * - ``scan_en``
+     - 150
+     - driven from the top's port, so that its tree inside the partition has most of the cycle
    * - ``req_hold``, ``pending_half``
      - 600
      - latest time at the pin, leaving the top 282 ps to its clock gates

@@ -162,7 +162,7 @@ Lockstep copies and grant hold
 
 Responses must return in request order for each core, and the decision to hold a request has to
 reach the core's mapper register in the band within the cycle. No stall signal can cross the
-888 um strip in that time. Every column of every partition therefore holds a copy of every
+945 um strip in that time. Every column of every partition therefore holds a copy of every
 requester's current request and computes the arbitration of all 16 banks. The eight copies see
 the same inputs on the same edge and leave reset on the same edge, so they agree on every grant.
 Each copy loads a new request when it is empty or its request is granted, and holds otherwise.
@@ -349,80 +349,88 @@ from the analog team's figures (see the integration notes).
 Floorplan
 =========
 
-The outline is 888 x 148 um (6.0 to 1), fixed in height by the gap between the core rows. It is
-resized from the first synthesis at 54% partition utilization.
+The first outline was 888 x 148 um (6.0 to 1), fixed in height by the gap between the core rows.
+It was resized from the first synthesis so that each partition starts at 54% utilization, which
+lengthened it to 945.312 x 148 um (6.39 to 1). The x positions are on the top's 0.576 um block
+grid.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 14 52
+   :widths: 18 20 14 48
 
    * - region
      - x (um)
      - y (um)
      - contents
    * - south band
-     - 0 to 888
+     - 0 to 945.312
      - 0 to 26
      - ports, mappers and output registers of cores 4 to 7, repeaters
    * - partition row
-     - 0 to 888
+     - 0 to 945.312
      - 26 to 122
      - west region, P0, channel, P1, sensor slot, P2, channel, P3, east region
    * - north band
-     - 0 to 888
+     - 0 to 945.312
      - 122 to 148
      - the same for cores 0 to 3
 
 .. list-table:: Partition row
    :header-rows: 1
-   :widths: 22 18 60
+   :widths: 22 22 56
 
    * - region
      - x (um)
      - contents
    * - west region
-     - 0 to 60
+     - 0 to 59.904
      - ping-pong buffers, descriptor queue, prefetch and AHB logic
    * - ``u_bank_group0``
-     - 60 to 237
+     - 59.904 to 251.232
      -
    * - channel
-     - 237 to 249
+     - 251.232 to 263.232
      - repeaters
    * - ``u_bank_group1``
-     - 249 to 426
+     - 263.232 to 454.560
      -
    * - sensor slot
-     - 426 to 462
-     - sensor centred at (444, 74), ``gstm_sensor_if``, clock and reset entry below
+     - 454.560 to 490.752
+     - sensor centred at (472.656, 74), ``gstm_sensor_if``, clock and reset entry below
    * - ``u_bank_group2``
-     - 462 to 639
+     - 490.752 to 682.080
      -
    * - channel
-     - 639 to 651
+     - 682.080 to 694.080
      - repeaters
    * - ``u_bank_group3``
-     - 651 to 828
+     - 694.080 to 885.408
      -
    * - east region
-     - 828 to 888
+     - 885.408 to 945.312
      - top cells and repeaters, mirroring the west region so that the sensor is at the midpoint
 
-The width adds up as 60 + 4 x 177 + 2 x 12 + 36 + 60 = 888 um, and the height as 26 + 96 + 26 =
-148 um. The bands are top-level regions along the die edges, not channels. The channels are 12
-um, the largest allowed. The sensor with its 3 um keep-out takes 31 x 26 um, which leaves 2.5 um
-on each side of the 36 um slot. The two ping-pong buffers are stacked at the west edge, mirrored
-so that their pins face east into the prefetch logic. Their stack is 93.6 um high against the
-96 um row, so they may extend into the bands, which carry no core traffic west of x = 60.
+The width adds up as 59.904 + 4 x 191.328 + 2 x 12 + 36.192 + 59.904 = 945.312 um, and the height
+as 26 + 96 + 26 = 148 um. The bands are top-level regions along the die edges, not channels. The
+channels are 12 um, the largest allowed. The sensor with its 3 um keep-out takes 31 x 26 um,
+which leaves 2.6 um on each side of the slot. The two ping-pong buffers are stacked at the west
+edge, mirrored so that their pins face east into the prefetch logic. Their stack is 93.6 um high
+against the 96 um row, so they may extend into the bands, which carry no core traffic west of
+the first partition.
 
 Partition
 ---------
 
-A partition is 177 x 96 um. The macros cannot be crossed below M5, so the partition is built as
-two mirrored columns, each a macro in MY, a logic column and a macro in R0, with the macro pins
-facing the logic. The logic column is (177 - 4 x 16.72) / 2 = 55.06 um wide. The macros are 84 um
-high, which leaves 12 um of rows above and below them, where the two columns exchange their
-grant and winner signals (under 60).
+A partition is 191.328 x 96 um. The macros cannot be crossed below M5, so the partition is built
+as two mirrored columns, each a macro in MY, a logic column and a macro in R0, with the macro pins
+facing the logic. The logic column is (191.322 - 4 x 16.72) / 2 = 62.22 um wide inside the
+191.322 um core. The macros are 84 um high, which leaves 12 um of rows above and below them,
+where the two columns exchange their grant and winner signals.
+
+The planned partition was 177 x 96 um, with 4,620 scan flops and about 17,000 other cells at
+54%. The first synthesis gave 5,738 flops, and the scan-stage database of that outline held the
+areas below (run record of the resize in runs/). The width for 54% follows from the total over
+0.54 times the core height of 93.69 um.
 
 .. list-table:: Partition utilization
    :header-rows: 1
@@ -432,26 +440,28 @@ grant and winner signals (under 60).
      - area (um2)
      - basis
    * - four ``fakeram_256x128``
-     - 5,618
+     - 5,617.9
      - 4 x 16.72 x 84
-   * - 4,620 scan flops
-     - 1,684
-     - 0.3645 um2 each (the kit's smallest scan flop)
-   * - about 17,000 other cells
-     - 1,874
-     - what is left, 0.11 um2 each on average (about two ``NAND2xp5``)
+   * - cells after scan replacement
+     - 3,999.3
+     - 5,738 scan flops and 17,448 other cells
+   * - taps
+     - 60.9
+     -
    * - total
-     - 9,176
-     - 54% of 16,992 um2
+     - 9,678.1
+     - 58.4% of the 177 um core, 54.0% of the 191.322 x 93.69 um core
 
-The 4,620 flops are the request copies (2 columns x 9 requesters x 142 bits = 2,556) and the
-response registers (2 columns x 8 cores x 129 bits = 2,064).
+The 5,738 flops are the request copies (2 columns x 9 requesters x 169 bits = 3,042, less the
+2 x 16 read-bank bits of the prefetch writer, which are constant), the registered word-equality
+bits (2 x 28), the response registers (2 columns x 8 cores x 129 bits = 2,064) and the arbiters'
+pointers and age counters (2 x 16 x 19 = 608).
 
 Each column takes its own copy of every request and drives its own responses. Pins on its north
 edge carry the north cores' requests (4 x 142), half of the prefetch stream (71) and the north
 cores' responses (4 x 129), 1,155 in all, and the south edge carries the same for the south
-cores. The 55 um edge has 1,529 M3 and 1,147 M5 tracks, so the pins take 43% of them and are
-reached straight down from the band. Area pins on M5 over the columns are the fallback if edge
+cores. The 62 um edge has about 1,730 M3 and 1,300 M5 tracks, so the pins take about 38% of them and
+are reached straight down from the band. Area pins on M5 over the columns are the fallback if edge
 pins fail at placement.
 
 Routing across the strip
@@ -487,6 +497,15 @@ core's buses run in its own band and over the nearer half of the partitions. The
 M1 to M5 only, so the busiest cut, at the midpoint, keeps its M6 tracks over the slot. Repeaters
 sit in the bands, the channels and the slot. If global routing overflows, the bands grow and the
 outline keeps 6 to 1. No function is removed.
+
+The first global routes of the placed top overflowed on M2, M4 and M6 (run records in runs/).
+Signal nets whose pins lie on both sides of a vertical cut of the placed top were counted: about
+2,400 at the midpoint, as estimated above, but 3,400 to 3,740 at the channels and over P1 and P2.
+The repeater trees that timing repair builds for the transports branch on both sides of a cut,
+so one signal crosses it several times, and the usable horizontal tracks (about 3,500 a cut with
+the router's 25% reduction) are full. The budget above holds only if each transport is buffered
+as one trunk along its band. Widening the strip adds no tracks across a cut, which the resized
+outline confirmed. This is open.
 
 Grant path budget
 -----------------
@@ -549,43 +568,73 @@ per 64x256 buffer, 0.4 mW for the queue and 0.2 mW for the sensor on ``VDD_SENSE
 Sizes
 =====
 
-The planned sizes below are corrected from the first synthesis. Nothing is padded or cut to meet
-them. The locked ceilings are 32,000 cells at the top and 44,000 in a partition.
+The planned sizes are corrected from the first synthesis of both levels at commit ``018281a``,
+counted unit by unit by ``scripts/unit_cells.sh``. Each unit is synthesized alone with its
+level's own synthesis script (LVT, slow corner, before scan replacement and placement), so the
+unit counts add up to the level's total. Nothing is padded or cut to meet them. The locked
+ceilings are 32,000 cells at the top and 44,000 in a partition.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 20 36
+   :widths: 40 16 22 22
 
    * - unit
-     - planned cells
-     - measured
-   * - port registers (8 x 571 flops)
-     - 4,600
-     - not yet synthesized
-   * - response chains with wide OR cells
-     - 4,000
-     - not yet synthesized
-   * - mappers, prefetch, AHB and sensor logic
-     - 11,400
-     - not yet synthesized
+     - instances
+     - cells (flops) each
+     - cells in all
+   * - ``gstm_core_port`` with its mapper
+     - 8
+     - 1,697 (577)
+     - 13,576
+   * - ``gstm_prefetch``
+     - 1
+     - 3,019 (691)
+     - 3,019
+   * - ``gstm_ahb_regs``
+     - 1
+     - 1,067 (298)
+     - 1,067
+   * - ``gstm_sensor_if``
+     - 1
+     - 108 (36)
+     - 108
    * - top at synthesis
-     - 20,000
-     - not yet synthesized
-   * - repeaters and SRAM hold buffers
-     - 8,000
-     - not yet synthesized
-   * - top placed
-     - 28,000
-     - not yet synthesized
-   * - partition (4,620 flops and about 17,000 other cells)
-     - 21,600
-     - not yet synthesized
-   * - whole block placed (4 partitions and the top)
-     - 114,400
-     - not yet synthesized
+     - 1
+     - 17,770 (5,672)
+     - 17,770
+   * - ``gstm_bank_arbiter``
+     - 16 in each column
+     - 232 (19)
+     -
+   * - ``gstm_bank_column``
+     - 2 in each partition
+     - 11,533 (2,869)
+     - 23,066
+   * - partition at synthesis
+     - 4
+     - 23,186 (5,738)
+     - 92,744
+   * - whole block at synthesis
+     -
+     -
+     - 110,514
 
-The whole comes to about 106,000 cells at synthesis and 114,000 placed, against the 104,000
-stated in the requirements.
+The partition holds 5,738 flops against the 4,620 planned. Each requester copy is 169 bits
+rather than 142, because the bank arrives decoded into one-hot read and write bits, and each
+column keeps 28 registered word-equality bits, both to take decoding and comparison off the
+grant path. The core port is larger than planned because the OR of the eight column responses
+sits in it. The top is 17,770 cells against about 16,000, and the partition 23,186 against
+about 22,000.
+
+``BANKS_PER_GROUP`` stays at 4. At 2 banks a partition would drop to roughly 16,000 to 17,000
+cells (a generic synthesis of the partition gave 27,084 cells at 2 and 37,445 at 4), which is
+further from 22,000 than the 23,186 cells at 4. The bank hash also needs a power of two, which
+rules out 3.
+
+Placement adds repeaters, hold and timing repair. In the placed databases of commit ``c7663d3``
+the partition has 29,101 cells and the top 32,249 (commit ``948604c``), so the whole block
+comes to about 148,600 placed cells. Figures after the clock tree and routing are not yet
+measured.
 
 
 Verification
