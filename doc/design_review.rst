@@ -5,7 +5,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it, working concrete
 cases through it. Each row gives a fault with its failing case, the fix now in the plan and the
 test or run that covers it. Rows DR-1 to DR-13 come from the review of the first plan, and rows
-SR-1 to SR-4 from the review of the revised plan. A bench run is named by its ``+test``
+SR-1 to SR-4 from a second review of the plan. A bench run is named by its ``+test``
 argument.
 
 .. list-table::
@@ -24,21 +24,21 @@ argument.
        lands, so the second tile overwrites the first, depending on AXI latency.
      - The swap is a marker in the descriptor queue, executed after every earlier write has been
        granted.
-     - planned: bench ``swap`` at short and long AXI latency; Murphi swap model
+     - bench ``swap`` at AXI latency 2 and 60 and with the engine idle, passing at ``61a261b``; Murphi message model, whose swap-as-flag variant fails (Model checking)
    * - DR-2
      - serious
      - A 2 KB row from 0x1000_0C00 crosses a 4 KB boundary in one burst. A row at a 16-byte
        offset needs 65 beats in a 64-entry buffer and pairs the wrong words.
      - Source address and stride are multiples of 32 bytes and destination word and stride are
        even, else the descriptor is rejected. Rows are split at 4 KB boundaries.
-     - planned: bench ``prefetch`` (4 KB split checked by the AXI model, misaligned descriptor)
+     - bench ``prefetch``: exact 4 KB splits checked by the AXI model, four misaligned descriptors rejected; passing at ``61a261b``
    * - DR-3
      - serious
      - A core reset with two bursts outstanding leaves their beats on the link, so every later
        row lands two bursts late. An error response that drops ``rready`` does the same.
      - The NoC port is reset with ``rst_n``. After an error the engine takes every beat of its
        outstanding bursts before it stops.
-     - planned: bench ``reset_core`` (mid-burst, AXI model reset with it) and ``axi_error``
+     - bench ``core_reset`` (two bursts outstanding, AXI model reset with it) and ``prefetch`` (error with two bursts outstanding, error beats 0 to 11 cycles after a burst). The sweep showed a burst raised one edge after an error beat, fixed at ``018281a``
    * - DR-4
      - serious
      - A core reset during an AHB write answers ERROR, yet the write is performed after release.
@@ -46,73 +46,72 @@ argument.
        data.
      - Level request and acknowledge, fabric data registers without reset, request withdrawn
        before ERROR, the core side acting only on a request that rises after its own reset.
-     - planned: bench ``reset_core`` and ``reset_fabric`` during a register write and a push
+     - bench ``core_reset`` and ``fabric_reset`` during a register write and a push, passing at ``61a261b``
    * - DR-5
      - serious
      - ``rst_n`` stops the divider, so the sensor-domain registers never see their synchronous
        reset and ``throttle`` is unknown after reset.
      - A release stage on ``sensor_clk``, two edges after the divider restarts. ``throttle`` is
        held low until the first code after reset.
-     - planned: four-state reset simulation; bench ``reset_core`` with the alarm asserted
+     - bench ``core_reset`` with the alarm asserted, passing. The four-state reset simulation is not yet in the project
    * - DR-6
      - serious
      - Five cores stream writes into one bank while a sixth reads it. With aging per write, some
        write is always old enough to win, and the read is never granted.
      - Aging per bank from its last write grant, so reads get at least four cycles in five.
-     - planned: bench ``write_pressure`` (five and eight writers, one reader, read wait bound);
-       Murphi arbitration model
+     - bench ``merge_aging``: five and eight writers against one reader, the read back within 7 cycles and four reads in five. Murphi pipeline model, whose aging-per-write variant fails
    * - DR-7
      - serious
      - The grant path from the partition input to the mapper register hold is about 890 ps at
        SS with LVT, 960 ps with derate and uncertainty, against 909 ps.
      - Arbitration cone in SLVT, holds as clock gates, a 600 ps output budget for the grant
        outputs in all four placements.
-     - planned: placed timing of the partition and the top at SS
+     - placed partition at SS, run ``2548adc``: ``req_hold[2]`` at 575.0 ps against 600 (+25.0 ps). At the top the view gives the arc as 346 ps, so the top side is not yet confirmed
    * - DR-8
      - serious
      - The top units come to about 20,000 cells at synthesis and 28,000 placed, so the whole is
        above the stated 104,000.
      - The derivation is in the plan and is corrected from the first synthesis. Nothing is
        padded or cut, and the locked ceilings hold either way.
-     - planned: first synthesis of both levels, cells by unit
+     - first synthesis by unit at ``018281a``: partition 23,186, top 17,770, whole 110,514 (block plan, Sizes)
    * - DR-9
      - minor
      - Core 0 reads P0 and then P3 on consecutive cycles. P0's clock-gated response register
        still holds the first word, and the output register takes the OR of both.
      - Each column ANDs its data with its registered valid before the chain.
-     - planned: bench ``workload`` (back-to-back reads across partitions); mutants
+     - bench ``partitions``: back-to-back reads of one core across partitions and columns, passing
    * - DR-10
      - minor
      - At 165 x 96 um the scan flops leave too little area for the other cells, so the
        partition starts near 58% instead of 54%.
      - Partition 177 x 96 um, outline 888 x 148 um.
-     - planned: utilization of the placed partition
+     - partition widened to 191.328 um: 54.0% after scan replacement and 57.3% placed, run ``2548adc``, by ``scripts/check_floorplan.py``
    * - DR-11
      - minor
      - The south half of each cut carries 1,225 signals. Without band M2 it is 97% full, and a
        700 um transport on M2 misses timing.
      - Bands of 26 um, the prefetch stream split across both bands, M2 kept for drops.
-     - planned: global route of the top with its congestion map
+     - open: the top's global route overflows (711,560 at ``d0171d6``). Nets crossing a cut are 2,400 at the midpoint but up to 3,740 elsewhere, because the transports' repeater trees cross cuts more than once (run records)
    * - DR-12
      - minor
      - ``throttle`` registered at the sensor has about 450 um to its pin, leaving 31 ps on M4 and
        failing on M2.
      - ``throttle`` is registered again at the west edge.
-     - planned: output timing of ``throttle`` at SS
+     - not yet read from a placed top with the current RTL
    * - DR-13
      - serious
      - After a swap, a core write mapped before the flip still waits at a bank when the engine's
        first write into that half is granted, and overwrites the new prefetch data.
      - The engine's first write after a swap waits until no request with the old half is held in
        a partition.
-     - planned: bench ``swap`` (held core write, early first beat); Murphi swap model
+     - bench ``swap``: a held core write of the old half across a swap for cores 0 to 3 in both halves, passing. Murphi pipeline model, whose first-write-at-the-flip variant fails
    * - SR-1
      - serious
      - A core write accepted before a swap but still in its port's skid buffer at the flip is
        mapped with the new half, so it lands in the half the cores now read.
      - Each port stores the active half at acceptance. The engine also waits for old-half
        requests in skid buffers and mapper registers, besides partition inputs.
-     - planned: bench ``swap`` (write held in a skid buffer at the flip); Murphi swap model
+     - bench ``swap``: 16 rounds with a write accepted at the flip edge, passing. Murphi pipeline model, whose half-at-the-mapper variant fails
    * - SR-2
      - serious
      - The plan listed IR loads for the SRAMs and the sensor only. A top run with those loads
@@ -121,17 +120,17 @@ argument.
      - The plan states that the top's run counts each partition's own power, which the sign-off
        command takes from the partition's run by default and which must not be replaced by a
        bare macro load. The 2% is shared as 0.5% in a partition and 1.5% at the top.
-     - planned: IR run of each partition and of the top
+     - not yet run. IR analysis comes with the first routed pass
    * - SR-3
      - serious
      - ``rst_n`` discards accepted reads. A core that keeps running through it waits for
        responses that never come and pairs later data with the wrong requests.
      - Cores are reset with ``rst_n``, stated in the Interface specification and the
        integration notes.
-     - planned: bench ``reset_core`` (cores reset with ``rst_n``, no stale response)
+     - bench ``core_reset``: no response after ``rst_n`` for a read accepted before it, passing
    * - SR-4
      - serious
      - A 46-bit queue entry cannot hold source address, strides, shape and destination.
      - A descriptor is 88 bits in two 46-bit entries, with explicit destination start and
        stride.
-     - planned: bench ``prefetch`` (fields at their limits, destination wrap)
+     - bench ``prefetch``: fields at their limits and destination wrap, passing
