@@ -650,5 +650,10 @@ Model checking
 The ordering rules of the block (per-core order through the lockstep copies, read merge, write
 aging and the swap marker) are checked in Murphi before the arbitration RTL is written. There are
 two models: one of the messages between cores, banks and the prefetch engine, and one of the
-arbitration pipeline cycle by cycle. Their results, the decisions their writer made and what
-each model leaves out are recorded here.
+arbitration pipeline cycle by cycle. Their size, properties, runs, the decisions they forced,
+what each leaves out and every counterexample with the bench case it became are recorded in
+Model checking of the ordering rules. The pipeline model runs at one bank in two partitions,
+because two banks ran past five minutes. Its decisions are part of this plan: the mapper
+register loads only while ``req_hold`` is low, a request accepted on the flip edge keeps the old
+half, the read pointer moves to one past the winner only, and every column keeps the arbiter
+state of every bank.
