@@ -22,5 +22,18 @@ define_pdn_grid -name macros -voltage_domains Core -macro -cells fakeram_256x128
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
+
+# rails that end on the die edge above and below the west macro come out as pins too, and the
+# partition's supply pins must be its M5 straps alone
+foreach supply {VDD VSS} {
+  foreach bpin [[[ord::get_db_block] findBTerm $supply] getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "M5"} {
+        odb::dbBox_destroy $box
+      }
+    }
+  }
+}
+
 check_supplies {VDD VSS}
 save_checkpoint 2_3_pdn.odb
