@@ -768,10 +768,12 @@ fixed number of edges after ``rst_n`` rises, the same for every register of the 
 ``req_ready`` rises at the next edge, at the latest at the 8th rising edge after ``rst_n``
 rises.
 
-``req_ready``, ``axi_arvalid`` and ``axi_rready`` fall as soon as ``rst_n`` falls. The other
-outputs come from registers with a synchronous reset, so ``rsp_valid``, ``rsp_rdata`` and
-``throttle`` reach 0 at the first rising edge of ``clk`` after ``rst_n`` falls and hold their
-last value until then. The table gives the values from that edge on.
+The assertion of ``rst_n`` reaches every unit through the synchronizer and two register stages.
+``req_ready``, ``axi_arvalid`` and ``axi_rready`` are low from the second rising edge of ``clk``
+after ``rst_n`` falls. The other outputs come from registers with a synchronous reset, so
+``rsp_valid``, ``rsp_rdata`` and ``throttle`` are 0 from the third edge. Until then every output
+may hold its last value, and a request accepted in that window is discarded like any other. The
+table gives the values from the third edge on.
 
 .. list-table::
    :header-rows: 1

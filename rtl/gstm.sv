@@ -152,11 +152,7 @@ module gstm
   );
 
   // core reset, two register stages to every partition and every top unit,
-  // so the whole core domain leaves reset on one edge. the and with the
-  // synchronizer output lets the asynchronous assertion through at once, but
-  // only where a port is driven from it (core ports and the west units). the
-  // partitions and the sensor interface take the plain stage, because the and
-  // across the strip was a 380 um path from the synchronizer.
+  // so the whole core domain enters and leaves reset on one edge
   logic                  reset_stage_n;
   logic [NUM_GROUPS-1:0] group_stage_n;
   logic [NUM_CORES-1:0]  port_stage_n;
@@ -199,8 +195,8 @@ module gstm
   end
 
   assign group_rst_n = group_stage_n;
-  assign port_rst_n = port_stage_n & {NUM_CORES{core_reset_n}};
-  assign west_rst_n = west_stage_n & core_reset_n;
+  assign port_rst_n = port_stage_n;
+  assign west_rst_n = west_stage_n;
   assign sensor_rst_n = sensor_stage_n;
 
   // requests of the nine requesters, as every partition column takes them

@@ -43,8 +43,8 @@ module gstm_core_port
   logic       head_dropped;
   logic [1:0] entry_valid_next;
 
-  // rst_n is asserted asynchronously, so the port refuses from the first
-  // cycle of reset rather than from the first edge
+  // the port refuses from the cycle in which its reset is seen, so no request
+  // is taken by an edge that resets the buffer
   assign req_ready = ready_registered & rst_n;
   assign push = req_valid & req_ready;
   assign head_valid = entry_valid[read_pointer];

@@ -133,7 +133,7 @@ module gstm_prefetch
   logic [DST_BEAT_BITS-1:0]    piece_dst;
   logic                        raise;
 
-  // rst_n also gates the two valid outputs, so they are low from the first cycle of reset
+  // rst_n also gates the two valid outputs, so they are low from the cycle in which reset is seen
   assign arvalid = address_valid && rst_n;
   assign rready = ready && rst_n;
   assign arid = next_buffer;

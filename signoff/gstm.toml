@@ -43,3 +43,48 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
+
+# scan ports in the functional mode, half the core period on each side
+[[timing.port]]
+name = ["scan_in*", "scan_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.4545]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.4545]
+
+# shift keeps the functional port budgets, and the scan ports take half its period
+[[timing.port]]
+name = ["core*"]
+modes = ["shift"]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = ["axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["shift"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+
+[[timing.port]]
+name = ["throttle"]
+modes = ["shift"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]

@@ -36,3 +36,42 @@ name = "thermal_sensor"
 lef = "views/thermal_sensor.lef"
 lib = { slow = "views/thermal_sensor_ss.lib", typical = "views/thermal_sensor_tt.lib", fast = "views/thermal_sensor_ff.lib" }
 model = ["views/thermal_sensor.v"]
+
+# the partition's own budgets, which hold in all four placements (integration notes, Budgets)
+[[timing.port]]
+name = ["col*_req_*"]
+input_ns = [0.025, 0.55]
+
+[[timing.port]]
+name = ["group_index*"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.025, 0.3]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.15]
+
+[[timing.port]]
+name = ["scan_in*", "scan_mode"]
+input_ns = [0.0, 0.4545]
+
+[[timing.port]]
+name = ["col*_rsp_*"]
+output_ns = [0.0, 0.632]
+
+[[timing.port]]
+name = ["req_hold*", "pending_half*"]
+output_ns = [0.0, 0.282]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 0.4545]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0

@@ -880,10 +880,10 @@ module gstm_tb;
     end
   endfunction
 
-  // outputs are only judged from the second edge of a reset on, because the first edge still
-  // samples what the registers held before rst_n fell
+  // outputs are only judged from the fourth edge of a reset on, because the interface
+  // specification gives them three edges to reach their reset values
   function automatic bit reset_settled();
-    return core_in_reset && reset_edges >= 2;
+    return core_in_reset && reset_edges >= 4;
   endfunction
 
   function automatic void check_ready();

@@ -34,6 +34,3 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fak
 
 source flow/gstm/budgets.sdc
 
-# scan data moves only in shift, which shift.sdc times, so the chain ends carry nothing here
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]

@@ -24,3 +24,6 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_64x256 */fa
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram_32x46}]
 
 source flow/gstm/budgets.sdc
+
+# every output carries 10 fF in shift, the core ports too
+set_load 10 [all_outputs]
