@@ -50,11 +50,6 @@ name = ["scan_in*", "scan_mode"]
 modes = ["func"]
 input_ns = [0.0, 0.4545]
 
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 0.4545]
-
 # shift keeps the functional port budgets, and the scan ports take half its period
 [[timing.port]]
 name = ["core*"]

@@ -34,3 +34,6 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fak
 
 source flow/gstm/budgets.sdc
 
+# scan outputs carry nothing in the functional mode, where no receiver samples them, and
+# shift.sdc times them; the chain ends lie anywhere in the strip, up to 900 um from the pins
+set_false_path -to [get_ports scan_out*]
