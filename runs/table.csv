@@ -7,3 +7,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct
 c7663d3,2026-12-20,gstm_bank_group,groute,-23.1,-146.7,n/a,0,n/a,10275,57.3
 d0171d6,2026-12-20,gstm,place,-129.5,-858.0,n/a,n/a,n/a,82471,60
 d0171d6,2026-12-20,gstm,groute,-465.7,-87938.9,n/a,711560,n/a,82471,60
+61a261b,2026-12-20,gstm,place,-82.8,-197.8,n/a,n/a,n/a,n/a,n/a
+129b030,2026-12-20,gstm_bank_group,place,-204.0,-102203.0,n/a,n/a,n/a,10278,57
+129b030,2026-12-20,gstm,place,-810.9,-1794.4,n/a,n/a,n/a,n/a,n/a

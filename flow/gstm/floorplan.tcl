@@ -70,6 +70,13 @@ set sensor_left [expr {floor(($middle - $sensor_width / 2) / 0.048 + 0.5) * 0.04
 set sensor_bottom [expr {74 - $sensor_height / 2}]
 place_macro -macro_name [lindex $sensor 0] -location [list $sensor_left $sensor_bottom] -orientation R0 -exact
 
+# the sensor's 3 um keep-out, a hard blockage so that no repair buffer lands in it either
+set keep_out [expr {round(3.0 * $dbu)}]
+set sensor_box [[lindex $sensor 1] getBBox]
+odb::dbBlockage_create [ord::get_db_block] \
+  [expr {[$sensor_box xMin] - $keep_out}] [expr {[$sensor_box yMin] - $keep_out}] \
+  [expr {[$sensor_box xMax] + $keep_out}] [expr {[$sensor_box yMax] + $keep_out}]
+
 # west region
 # the ping-pong buffers are stacked at the west edge in MY, so that their pins face east
 # into the prefetch logic; the descriptor queue stands against P0 with its pins facing west
