@@ -10,3 +10,5 @@ d0171d6,2026-12-20,gstm,groute,-465.7,-87938.9,n/a,711560,n/a,82471,60
 61a261b,2026-12-20,gstm,place,-82.8,-197.8,n/a,n/a,n/a,n/a,n/a
 129b030,2026-12-20,gstm_bank_group,place,-204.0,-102203.0,n/a,n/a,n/a,10278,57
 129b030,2026-12-20,gstm,place,-810.9,-1794.4,n/a,n/a,n/a,n/a,n/a
+936c145,2026-12-20,gstm_bank_group,place,15.2,0.0,n/a,n/a,n/a,10207,56.9
+87de8ab,2026-12-20,gstm,place,-12.3,-21.2,n/a,n/a,n/a,82503,60
