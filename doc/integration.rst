@@ -156,8 +156,8 @@ leave the 27 ps setup uncertainty to the side that owns the register.
      - 250
      - latest time at the pin, leaving the top 632 ps to the output registers at the core pins
    * - ``group_index``
-     - 0
-     - tied at the top and never changes, so it is timed from the clock edge
+     - 1
+     - tied at the top and never changes, so it is timed from 1 ps after the clock edge
    * - ``scan_*``
      - 5,000
      - in ``shift``, half the period on each side

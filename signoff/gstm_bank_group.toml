@@ -42,10 +42,10 @@ model = ["views/thermal_sensor.v"]
 name = ["col*_req_*"]
 input_ns = [0.025, 0.55]
 
-# tied at the top, so its budget is the clock edge
+# tied at the top, so its budget is 1 ps after the clock edge
 [[timing.port]]
 name = ["group_index*"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.001]
 
 [[timing.port]]
 name = ["rst_n"]

@@ -44,7 +44,8 @@ set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max [expr {$clock_period / 2}] $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
-# group_index is tied to a constant at the top and never changes, so it is timed from the
-# clock edge; a cut would leave the input without a bound, and a request's 550 ps would time
-# a transition that cannot happen (-204 ps placed into the macro pins)
-set_input_delay {*}$outside 0 [get_ports group_index*]
+# group_index is tied to a constant at the top and never changes, so it is timed from 1 ps
+# after the clock edge; a cut would leave the input without a bound, and a request's 550 ps
+# would time a transition that cannot happen (-204 ps placed into the macro pins)
+set_input_delay {*}$outside -max 1 [get_ports group_index*]
+set_input_delay {*}$outside -min 0 [get_ports group_index*]
