@@ -12,3 +12,4 @@ d0171d6,2026-12-20,gstm,groute,-465.7,-87938.9,n/a,711560,n/a,82471,60
 129b030,2026-12-20,gstm,place,-810.9,-1794.4,n/a,n/a,n/a,n/a,n/a
 936c145,2026-12-20,gstm_bank_group,place,15.2,0.0,n/a,n/a,n/a,10207,56.9
 87de8ab,2026-12-20,gstm,place,-12.3,-21.2,n/a,n/a,n/a,82503,60
+87de8ab,2026-12-20,gstm,groute,-354.9,-63258.8,n/a,700233,n/a,82503,60

@@ -11,7 +11,7 @@ carries configuration and the readout of an integrated thermal sensor, whose ala
 
 ![placed top](runs/gstm_layout.png)
 
-The placed top of run `d0171d6`, 945.312 x 148 um, drawn as macros over placement density: the
+The placed top of run `87de8ab`, 945.312 x 148 um, drawn as macros over placement density: the
 west region with the ping-pong buffers, the four partitions with their channels, the sensor slot
 at the midpoint, and the bands along the north and south edges.
 
@@ -34,7 +34,7 @@ route still overflows.
 | channels | at most 12 um | 12.00 um | `2548adc` |
 | pin edges and order | cores 0-3 north, 4-7 south, west for AXI, AHB, `throttle` | passes `scripts/check_floorplan.py` | `87de8ab` |
 | layers | partition M1-M5, top M1-M7, M8-M9 power | passes `scripts/check_floorplan.py` | `936c145`; `87de8ab` |
-| top global route | no overflow | 711,560 overflow, open | `d0171d6` |
+| top global route | no overflow | 700,233 overflow after three rounds, open | `87de8ab` |
 | static IR drop | 2% (0.5% partition, 1.5% top) | not run | |
 | peak throughput | 8 reads per cycle | 8.00 | bench `workload` |
 | read latency without contention | at most 8 cycles | 6 | bench `workload` |
