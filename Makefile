@@ -47,7 +47,7 @@ $(TOP)_ENV := LEVEL=$(TOP) RESULTS=$(TOP_DIR) THREADS=$(THREADS) PERIOD_PS=909 \
     views/thermal_sensor_ss.lib" \
   MACRO_LEFS="$(KIT)/lef/fakeram7_64x256.lef $(KIT)/lef/fakeram_32x46.lef views/thermal_sensor.lef $(PARTITION_DIR)/$(PARTITION).lef" \
   MACRO_LIBS="$(KIT)/lib/NLDM/fakeram7_64x256.lib $(KIT)/lib/NLDM/fakeram_32x46.lib views/thermal_sensor_CORNER.lib $(PARTITION_DIR)/$(PARTITION)_CORNER.lib" \
-  TOP_LAYER=M7 PLACE_DENSITY=0.55 PLACE_ROUTABILITY=0 SETUP_MARGIN=60 GROUTE_ROUNDS=10 \
+  TOP_LAYER=M7 PLACE_DENSITY=0.55 PLACE_ROUTABILITY=0 SETUP_MARGIN=60 GROUTE_ROUNDS=3 \
   GROUTE_ADJUST="M2 0.15 M3 0.1 M4 0.05 M5 0.05 M6 0 M7 0"
 
 # A stage reruns only when the content of its inputs or the level's settings change: the
@@ -89,7 +89,8 @@ $(eval $(call stage,$(PARTITION),place,3_place.odb,\
   $(PARTITION_DIR)/3_1_global.odb $(OPEN) flow/scripts/place.tcl $(wildcard flow/$(PARTITION)/*.sdc),\
   $(OPENROAD) flow/scripts/place.tcl))
 $(eval $(call stage,$(PARTITION),cts,4_cts.odb,\
-  $(PARTITION_DIR)/3_place.odb $(OPEN) flow/scripts/cts.tcl $(wildcard flow/$(PARTITION)/*.sdc),\
+  $(PARTITION_DIR)/3_place.odb $(OPEN) flow/scripts/cts.tcl flow/$(PARTITION)/clock.tcl \
+  $(wildcard flow/$(PARTITION)/*.sdc),\
   $(OPENROAD) flow/scripts/cts.tcl))
 $(eval $(call stage,$(PARTITION),groute,5_1_grt.odb,\
   $(PARTITION_DIR)/4_cts.odb $(OPEN) flow/scripts/groute.tcl $(wildcard flow/$(PARTITION)/*.sdc),\

@@ -4,13 +4,15 @@ source flow/scripts/open.tcl
 
 # the view counts no input driver into its arcs, and times the built tree
 set ::timing_view 1
-# views of the placed partition, for checks of the top's floorplan, have no tree and no SPEF
-if {$::env(ABSTRACT_SOURCE) eq "6_final"} {
+# views of the placed partition, for checks of the top's floorplan, have no tree and no SPEF;
+# those of a later stage before the final one time the tree on the placement estimate
+if {$::env(ABSTRACT_SOURCE) ne "3_place"} {
   set ::clock_tree_built 1
-  read_constraints func
+}
+read_constraints func
+if {$::env(ABSTRACT_SOURCE) eq "6_final"} {
   read_spef $results/$::env(ABSTRACT_SOURCE).spef
 } else {
-  read_constraints func
   estimate_parasitics -placement
 }
 

@@ -27,13 +27,15 @@ check_antennas -report_file $reports/groute_antennas.rpt
 
 # electrical repair on the routes
 # a few nets detour enough on their global routes to break the slew limit; the legalizer
-# must hold its grid before the first buffer is added, or placing it crashes
-global_route -start_incremental
+# must hold its grid before the first buffer is added, or placing it crashes. Without
+# -allow_congestion the incremental router drops the routes of a level that still has
+# overflow, and the estimate then stops with EST-0005.
+global_route -start_incremental -allow_congestion
 detailed_placement
 estimate_parasitics -global_routing
 repair_design
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
 
 # timing on the routes
 estimate_parasitics -global_routing

@@ -5,9 +5,12 @@ read_constraints func
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 
 # detailed routing on the global route's guides
+# The router's later passes only revisit the regions with markers left, and on the partition
+# each of its first passes took 10 to 26 minutes, so the run stops after 20 passes with
+# whatever markers remain; the final stage and sign-off then count them.
 proc route_detailed {name} {
   global reports
-  detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1
+  detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1 -droute_end_iter 20
 }
 route_detailed route
 
