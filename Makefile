@@ -89,7 +89,7 @@ $(eval $(call stage,$(PARTITION),place,3_place.odb,\
   $(PARTITION_DIR)/3_1_global.odb $(OPEN) flow/scripts/place.tcl $(wildcard flow/$(PARTITION)/*.sdc),\
   $(OPENROAD) flow/scripts/place.tcl))
 $(eval $(call stage,$(PARTITION),cts,4_cts.odb,\
-  $(PARTITION_DIR)/3_place.odb $(OPEN) flow/scripts/cts.tcl flow/$(PARTITION)/clock.tcl \
+  $(PARTITION_DIR)/3_place.odb $(OPEN) flow/scripts/cts.tcl flow/scripts/clock_buffer.tcl flow/$(PARTITION)/clock.tcl \
   $(wildcard flow/$(PARTITION)/*.sdc),\
   $(OPENROAD) flow/scripts/cts.tcl))
 $(eval $(call stage,$(PARTITION),groute,5_1_grt.odb,\
@@ -133,7 +133,7 @@ $(eval $(call stage,$(TOP),place,3_place.odb,\
   $(SENSOR_VIEWS) $(PARTITION_VIEWS),\
   $(OPENROAD) flow/scripts/place.tcl))
 $(eval $(call stage,$(TOP),cts,4_cts.odb,\
-  $(TOP_DIR)/3_place.odb $(OPEN) flow/scripts/cts.tcl flow/$(TOP)/clock.tcl $(wildcard flow/$(TOP)/*.sdc) \
+  $(TOP_DIR)/3_place.odb $(OPEN) flow/scripts/cts.tcl flow/scripts/clock_buffer.tcl flow/$(TOP)/clock.tcl $(wildcard flow/$(TOP)/*.sdc) \
   $(SENSOR_VIEWS) $(PARTITION_VIEWS),\
   $(OPENROAD) flow/scripts/cts.tcl))
 $(eval $(call stage,$(TOP),groute,5_1_grt.odb,\

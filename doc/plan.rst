@@ -269,6 +269,17 @@ one arrival, which is the partitions' pin arrival plus their insertion delay, wh
 partitions' pins are padded to that target less the insertion delay. Gated branches that still
 arrive early get buffers ahead of their gate, as in the partition.
 
+In the partition the two inner bank macros stand side by side over the whole core height, and
+a clock net from one column to the other detours under them through the south channel. With
+one tree for the whole partition, the register tree's first levels crossed there, and the free
+registers read 140 ps later on the global routes than on the tree stage's wire estimate. Each
+column therefore has two roots of its own beside the clock pin, one for its free registers and
+one for its clock gates, so that only the pin's net crosses, along the channel. The tree
+builder grows a tree under each root and behind each gate, and the register roots (at their
+input) and the gates (at their clock pin) are padded with buffers to the latest mean arrival at
+the slow corner. The bank macros' clock pins are taken off the clock for the build and joined
+to the nearest register leaf afterwards.
+
 ``sensor_clk`` comes from a register divider next to the sensor. The generated clock is defined
 on the output of ``gstm_clock_mux`` after the divider register, and paths between ``clk`` and
 ``sensor_clk`` are timed as related clocks. ``hclk`` meets ``clk`` only in the ``gstm_sync``

@@ -11,17 +11,11 @@ set spine_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
 set spine_count 0
 
+source flow/scripts/clock_buffer.tcl
 proc spine_buffer {master x y input} {
-  global block dbu spine_count
+  global spine_count
   incr spine_count
-  set inst [odb::dbInst_create $block $master clkspine_$spine_count]
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block clkspine_net_$spine_count]
-  $output setSigType CLOCK
-  [$inst findITerm Y] connect $output
-  return $output
+  return [clock_buffer clkspine_$spine_count clkspine_net_$spine_count $master $x $y $input]
 }
 
 # a run from x0 to x1 at height y, with repeaters at most 70 um apart and a buffer at x1

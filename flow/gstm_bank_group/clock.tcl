@@ -30,16 +30,11 @@ if {$wall_right - $wall_left < 2} {
 }
 set root_y [expr {[[$block getCoreArea] yMin] / double($dbu) + 1.0}]
 
+source flow/scripts/clock_buffer.tcl
 set root_nets [dict create]
 proc column_root {name x} {
-  global block db dbu root_master clock_net root_y root_nets
-  set inst [odb::dbInst_create $block $root_master clkroot_$name]
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($root_y * $dbu)}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $clock_net
-  set net [odb::dbNet_create $block clkroot_net_$name]
-  $net setSigType CLOCK
-  [$inst findITerm Y] connect $net
+  global root_master clock_net root_y root_nets
+  set net [clock_buffer clkroot_$name clkroot_net_$name $root_master $x $root_y $clock_net]
   dict set root_nets $name $net
   return $net
 }
