@@ -6,8 +6,9 @@ read_constraints func
 set block [ord::get_db_block]
 
 # fill and supplies
-# plain fillers only, since decap cells placed after routing can break spacing to the wires
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# plain fillers only, since decap cells placed after routing can break spacing to the wires;
+# each threshold flavour fills beside its own cells, or the placer stops (DPL-0050)
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_supplies {VDD VSS}
 check_placement -verbose
