@@ -17,6 +17,13 @@ sdc = ["flow/gstm_bank_group/shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+# the partition has no clock mux, and its clock gates take scan_en as their test enable, so the
+# test mode that the top's muxes use reaches nothing here
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition's port list follows the top's scan interface; no logic in the partition depends on the test mode"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

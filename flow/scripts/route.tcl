@@ -7,10 +7,15 @@ set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 # detailed routing on the global route's guides
 # The router's later passes only revisit the regions with markers left, and on the partition
 # each of its first passes took 10 to 26 minutes, so the run stops after 20 passes with
-# whatever markers remain; the final stage and sign-off then count them.
+# whatever markers remain; the final stage and sign-off then count them. ROUTE_PASSES sets
+# fewer, for a first pass that must end in time: the top's first pass alone takes 50 minutes.
 proc route_detailed {name} {
   global reports
-  detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1 -droute_end_iter 20
+  set passes 20
+  if {[info exists ::env(ROUTE_PASSES)]} {
+    set passes $::env(ROUTE_PASSES)
+  }
+  detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1 -droute_end_iter $passes
 }
 route_detailed route
 
