@@ -20,3 +20,10 @@ e05726a,2026-12-20,gstm_bank_group,cts,-17.8,-37.5,7.0,n/a,n/a,11112,62
 718e627,2026-12-20,gstm,place,15.3,0.0,n/a,n/a,n/a,82269,57
 3caa8fa,2026-12-21,gstm,cts,-212.7,-140970.0,-615.4,n/a,n/a,84872,59
 3caa8fa,2026-12-21,gstm,groute,n/a,n/a,n/a,354,n/a,84872,59
+8006858,2026-12-21,gstm_bank_group,cts,-26.8,-74.8,7.7,n/a,n/a,11017,61
+8006858,2026-12-21,gstm_bank_group,groute,-38.8,-2651.0,-17.9,0,n/a,11017,61
+8006858,2026-12-21,gstm_bank_group,route,-20.9,-47.5,n/a,n/a,0,11017,61
+542295d,2026-12-21,gstm_bank_group,final,-83.0,-12919.6,-12.9,n/a,0,11018,61
+8006858,2026-12-21,gstm,place,-45.5,-90.4,n/a,n/a,n/a,82442,57
+8006858,2026-12-21,gstm,cts,-89.8,-15108.8,-576.6,n/a,n/a,84763,58
+8006858,2026-12-21,gstm,groute,-502.6,-421396.9,-423.8,322,n/a,84763,58
