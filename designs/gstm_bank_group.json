@@ -38,7 +38,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.u_bank_group0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=clamp",
+      "+test=merge_aging",
+      "+test=partitions",
+      "+test=prefetch",
+      "+test=swap",
+      "+test=core_reset",
+      "+test=fabric_reset"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/gstm_model.py",

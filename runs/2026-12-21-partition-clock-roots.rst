@@ -131,9 +131,12 @@ minutes:
 
 What followed:
 
-- ``gatesim``, ``power`` and ``ir`` could not run because synthesis split every port into bits
-  (``splitnets -ports``), so neither netlist has the RTL's bus ports. Synthesis now splits only
-  internal nets; the rebuilt partition's netlist has the same 23,186 cells and bus ports.
+- ``gatesim``, ``power`` and ``ir`` could not run because synthesis splits every port into bits
+  (``splitnets -ports``), so neither netlist has the RTL's bus ports. A trial that split only
+  internal nets gave the same 23,186 cells with bus ports, but the global placement stage then
+  stopped in the scan stitching (``invalid command name "NULL"``), which finds the scan ports by
+  their escaped bit names, and the scan shift simulation's netlist reader refuses bus ports. The
+  change waits for those scripts, and the three checks stay open.
 - ``structure``: ``scan_mode`` reaches nothing in the partition (its clock gates take ``scan_en``),
   and is listed under ``[[allow]]`` with that reason.
 - ``mutants``: the partition's bench ran only the ``workload`` test, so the mutants in the
