@@ -27,6 +27,9 @@ if {[gui::enabled]} {
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Nets/*" visible true
   save_image -area $area -resolution $resolution $reports/final_layout.png
 }
 
