@@ -66,7 +66,7 @@ argument.
        SS with LVT, 960 ps with derate and uncertainty, against 909 ps.
      - Arbitration cone in SLVT, holds as clock gates, a 600 ps output budget for the grant
        outputs in all four placements.
-     - placed partition at SS, run ``2548adc``: ``req_hold[2]`` at 575.0 ps against 600 (+25.0 ps). Not yet read after routing: the partition's detailed route had not finished in run ``04ddc79``, and the top's view of the arc (346 ps, placed view) is not confirmed
+     - placed partition at SS, run ``2548adc``: ``req_hold[2]`` at 575.0 ps against 600 (+25.0 ps). Routed and extracted partition at SS, run ``542295d``: the latest grant output ``req_hold[1]`` at 590.7 ps after the registers' mean clock arrival against 600 (+9.3 ps). The top's side of the path has not been read on a routed top
    * - DR-8
      - serious
      - The top units come to about 20,000 cells at synthesis and 28,000 placed, so the whole is
