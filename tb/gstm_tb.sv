@@ -3171,6 +3171,69 @@ module gstm_tb;
       fail($sformatf("CTRL %h after rst_n, expected %h", value, CTRL_RESET));
   endtask
 
+  // Each round asserts rst_n for the shortest time allowed while every core queues at one bank,
+  // so that the partition inputs hold their longest backlog. The next requests are presented
+  // during the reset and taken at the first edge with req_ready high. At four banks a writer then
+  // waits behind a stream of reads. Ages start from zero, so the write is forced in its fifth
+  // cycle at the partition input and the read behind it returns four cycles late. That read goes
+  // to another column in every round, because a column whose copy forced the write at another
+  // edge shows it only where it serves the read.
+  task automatic reset_rounds();
+    int bank;
+    int column;
+    int target;
+    int writer;
+    int reader;
+    request_t request;
+    for (int round = 0; round < rolled_count(32); round++) begin
+
+      // backlog at one bank
+      bank = 2 * (round % (BANKS / 2)) + round / (BANKS / 2) % 2;
+      for (int core = 0; core < rolled_count(CORES); core++)
+        for (int k = 0; k < rolled_count(10); k++) begin
+          if ((core + k) % 4 == 3)
+            issue_write(core, word_in_bank(bank, 64 + 8 * core + k % 8), seed(500 + round, 10 * core + k));
+          else
+            issue_read(core, word_in_bank(bank, 8 * core + k % 8));
+        end
+      wait_cycles(6 + round % 5);
+
+      fork
+        core_reset(8);
+        begin
+          wait (!rst_n);
+          for (int core = 0; core < rolled_count(CORES); core++) begin
+            stimulus[core].delete();
+            presenting[core] = 1'b0;
+          end
+          wait_cycles(3);
+
+          // aging writers, presented during reset
+          for (int pair = 0; pair < rolled_count(4); pair++) begin
+            bank = 4 * (round % 4) + pair;
+            column = (round / 4 + 2 * pair) % (BANKS / 2);
+            target = 2 * column + round % 2;
+            writer = (2 * pair + round) % CORES;
+            reader = (2 * pair + 1 + round) % CORES;
+            for (int k = 0; k < rolled_count(6); k++)
+              issue_read(reader, word_in_bank(bank, 8 * pair + k));
+            issue_read(reader, word_in_bank(target, 40 + pair));
+            issue_write(writer, word_in_bank(bank, 100 + round % 8), seed(540 + round, pair));
+            request = make_request(1'b0, word_in_bank(target, 50 + pair), '0, 1'b1);
+            if (target / 4 != round % 4)
+              request.latency = NOMINAL_LATENCY + AGE_LIMIT;
+            issue(writer, request);
+          end
+        end
+      join
+      wait_ready();
+      for (int core = 0; core < rolled_count(CORES); core++)
+        if (last_accept_cycle[core] != ready_rise_cycle)
+          fail($sformatf("core %0d request presented during rst_n not accepted when req_ready rose", core));
+      wait_cores_idle();
+    end
+  endtask
+
   task automatic run_core_reset();
     request_t request;
     int performed;
@@ -3331,6 +3394,8 @@ module gstm_tb;
     check_first_code(1'b1);
     gstm_sensor_env::temperature = 8'd100;
     wait_throttle(1'b0, THROTTLE_DELAY, "after the temperature fell below trip");
+
+    reset_rounds();
   endtask
 
   task automatic run_fabric_reset();
