@@ -8,14 +8,15 @@ set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 # The router's later passes only revisit the regions with markers left, and on the partition
 # each of its first passes took 10 to 26 minutes, so the run stops after 20 passes with
 # whatever markers remain; the final stage and sign-off then count them. ROUTE_PASSES sets
-# fewer, for a first pass that must end in time: the top's first pass alone takes 50 minutes.
+# fewer, for a first pass that must end in time: the top's first pass alone takes an hour.
+# The router's last pass is numbered -droute_end_iter, counting from 0.
 proc route_detailed {name} {
   global reports
   set passes 20
   if {[info exists ::env(ROUTE_PASSES)]} {
     set passes $::env(ROUTE_PASSES)
   }
-  detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1 -droute_end_iter $passes
+  detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1 -droute_end_iter [expr {$passes - 1}]
 }
 route_detailed route
 
