@@ -85,13 +85,13 @@ argument.
      - At 165 x 96 um the scan flops leave too little area for the other cells, so the
        partition starts near 58% instead of 54%.
      - Partition 177 x 96 um, outline 888 x 148 um.
-     - partition widened to 191.328 um: 54.0% after scan replacement and 57.3% placed, run ``2548adc``, by ``scripts/check_floorplan.py``; 62.0% after the clock tree and hold repair (run ``e05726a``), over the check's 60% bound
+     - partition widened to 191.328 um: 54.0% after scan replacement and 57.3% placed, run ``2548adc``, by ``scripts/check_floorplan.py``; 62.0% after the clock tree and hold repair (run ``e05726a``), over the check's 60% bound; 61% after the tree with column roots and after routing (runs ``8006858``, ``542295d``)
    * - DR-11
      - minor
      - The south half of each cut carries 1,225 signals. Without band M2 it is 97% full, and a
        700 um transport on M2 misses timing.
      - Bands of 26 um, the prefetch stream split across both bands, M2 kept for drops.
-     - open. The transports as trunks and chains brought the nets across a cut from up to 3,740 to 2,390 to 2,702, and the overflow from 700,233 to 129,277 after three rounds (run ``54f9c4b``) and 12,065 after fifteen with lower reductions, all but a few hundred in the bands. With the bands widened to 29.97 um (run ``718e627``) and lower reductions, three rounds leave 354 (tree of run ``3caa8fa``). The congestion map after detailed routing does not exist yet, because the top has not been routed
+     - open. The transports as trunks and chains brought the nets across a cut from up to 3,740 to 2,390 to 2,702, and the overflow from 700,233 to 129,277 after three rounds (run ``54f9c4b``) and 12,065 after fifteen with lower reductions, all but a few hundred in the bands. With the bands widened to 29.97 um (run ``718e627``) and lower reductions, three rounds leave 354 (tree of run ``3caa8fa``) and 322 (run ``8006858``, M6 181, M4 102, M2 30). One pass of the detailed router left 105,634 markers, mostly on M2 to M4 (run ``c10598e``), and the transports miss setup by 502.6 ps at SS on the global routes, 120 to 200 ps a trunk buffer, so the band transports do not yet make their cycle
    * - DR-12
      - minor
      - ``throttle`` registered at the sensor has about 450 um to its pin, leaving 31 ps on M4 and

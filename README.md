@@ -9,17 +9,26 @@ fills the idle half over a 256-bit AXI4 read master. An AHB-Lite slave on the fa
 carries configuration and the readout of an integrated thermal sensor, whose alarm drives
 `throttle`. The kit is ASAP7 and the core clock is 1.1 GHz at SS, 0.63 V, 100 C.
 
+![routed partition](runs/gstm_bank_group_layout.png)
+
+The routed partition (final database of run `542295d`), 191.328 x 96 um: the two inner bank
+macros side by side in the middle, a logic column on each side of them and the outer macros at
+the ends, with M5 on top.
+
 ![placed top](runs/gstm_layout.png)
 
-The top after its clock tree (placement of run `718e627`, tree of run `3caa8fa`), 945.312 x
-155.94 um, drawn as macros over placement density: the west region with the ping-pong buffers,
-the four partitions with their channels, the sensor slot at the midpoint, and the bands along
-the north and south edges.
+The top after its clock tree (run `8006858`), 945.312 x 155.94 um, drawn as macros over
+placement density: the west region with the ping-pong buffers, the four partitions with their
+channels, the sensor slot at the midpoint, and the bands along the north and south edges.
 
-The design is not signed off. The partition is through global routing, and its detailed
-routing, GDS, views and `signoff` run did not finish in this round. The top has a clock tree but
-is not routed: its global route still overflows slightly (354), and no `signoff` run of the top
-has been made.
+The design is not signed off. The partition has been routed, filled and streamed to GDS, and
+`signoff` has run in full on it. It routes clean, and DRC, LVS, routing, clocks, equivalence,
+bench, coverage and mutants pass, but it misses setup by 83 ps and hold by up to 64 ps, 17 pins
+miss the slew limit, and gate-level simulation, power and IR cannot run, because the netlists
+have one port per bit. The top has been routed with one pass of the detailed router, which left
+105,634 markers, and its global-route timing misses by 503 ps on the transports. Its final stage
+(fill, extraction, GDS) and its `signoff` run were started at the end of this round, and their
+results are not in this record.
 
 The RTL is frozen at commit `54f9c4b` (block plan, first section).
 
@@ -27,68 +36,77 @@ The RTL is frozen at commit `54f9c4b` (block plan, first section).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, placed | 909 ps, 27 ps setup uncertainty, 5% OCV | partition +15.2 ps; top +15.3 ps (TNS 0) | `936c145`; `718e627` |
-| core clock at SS, after the clock tree | the same | partition -17.8 ps; top -212.7 ps with the partition's placed view (not a result, see below) | `e05726a`; `3caa8fa` |
-| core clock at SS, global routes | the same | partition -103.2 ps; top not routed | `38f6530` |
-| hold at FF | 8 ps uncertainty | partition +7.0 ps after the tree, -100.4 ps on the global routes | `e05726a`; `38f6530` |
-| grant path (partition output) | at the pin by 600 ps | 575.0 ps placed; not read after routing | `2548adc` |
-| fabric clock | 400 MHz, asynchronous, 75 ps | crossings bounded by `set_max_delay`; slack at routing not measured | |
-| scan shift | 100 MHz, full scan and clock gating | 20 chains shift in simulation at both levels; shift timing not measured after routing | `6168149` |
-| port delays | core 320 ps, AXI 500 ps, `throttle` 450 ps, AHB 1.1 ns | in the SDC of both modes; held by `signoff --early` in CI; `throttle` +320.5 ps after the top's tree | CI; `3caa8fa` |
+| core clock at SS, placed | 909 ps, 27 ps setup uncertainty, 5% OCV | partition +15.2 ps; top -45.5 ps with the partition's views of its tree stage | `936c145`; `8006858` |
+| core clock at SS, after the clock tree | the same | partition -26.8 ps; top -89.8 ps | `8006858` |
+| core clock at SS, global routes | the same | partition -38.8 ps; top -502.6 ps | `8006858` |
+| core clock at SS, routed and extracted | the same | partition -83.0 ps (sign-off, 443 of 12,058 endpoints); top -211.0 ps on the placement estimate after one routing pass, not extracted | `542295d`; `c10598e` |
+| hold, routed and extracted | 8 ps uncertainty | partition -12.6 ps at FF, -28.5 ps at SS in func, -64.2 ps at SS in shift (sign-off); top not extracted | `542295d`; `c10598e` |
+| grant path (partition output) | at the pin by 600 ps | 590.7 ps routed and extracted | `542295d` |
+| fabric clock | 400 MHz, asynchronous, 75 ps | crossings bounded by `set_max_delay`; not timed on the routed top | `c10598e` |
+| scan shift | 100 MHz, full scan and clock gating | 20 chains shift in simulation at both levels; the partition misses shift hold by 64.2 ps at SS | `6168149`; `542295d` |
+| port delays | core 320 ps, AXI 500 ps, `throttle` 450 ps, AHB 1.1 ns | in the SDC of both modes; held by `signoff --early` in CI | CI |
 | SLVT share | at most 25% of cells | partition 11.1% after the tree; top 3.7% placed | `e05726a`; `718e627` |
 | outline | strip of about 6 to 1 | 945.312 x 155.94 um, 6.06 to 1 | `718e627` |
-| partition utilization | starts at 54% | 54.0% after scan replacement, 56.9% placed, 62.0% after the tree | `2548adc`; `936c145`; `e05726a` |
+| partition utilization | starts at 54% | 54.0% after scan replacement, 56.9% placed, 61% after the tree and after routing | `2548adc`; `936c145`; `542295d` |
 | channels | at most 12 um | 12.00 um | `718e627` |
 | pin edges and order | cores 0-3 north, 4-7 south, west for AXI, AHB, `throttle` | passes `scripts/check_floorplan.py` | `718e627` |
 | layers | partition M1-M5, top M1-M7, M8-M9 power | passes `scripts/check_floorplan.py` | `936c145`; `718e627` |
-| top global route | no overflow | 12,065 after fifteen rounds at 26 um bands; 354 after three rounds at 29.97 um bands | `54f9c4b`; `3caa8fa` |
-| static IR drop | 2% (0.5% partition, 1.5% top) | not run; the top's bump map is in its sign-off configuration | |
+| partition route | clean | no overflow; detailed route clean after 8 passes; sign-off DRC and routing pass | `8006858`; `542295d` |
+| top global route | no overflow | 322 after three rounds | `8006858` |
+| top detailed route | clean | 105,634 markers after one pass (50 minutes, 12 threads) | `c10598e` |
+| static IR drop | 2% (0.5% partition, 1.5% top) | not run: sign-off's IR check stops on the netlists' bit ports | `542295d` |
 | reset outputs known | no control output unknown after reset | four-state simulation passes, 5,892 checks | `a5c5a76` |
 | peak throughput | 8 reads per cycle | 8.00 | bench `workload` |
 | read latency without contention | at most 8 cycles | 6 | bench `workload` |
 | size | about 104,000 placed cells | 114,337 at synthesis (top 21,593 with the response chains, partition 23,186) | `54f9c4b` |
 
 A run is named by the commit it was made from. The run table and a record of each run that
-decided something are in `runs/`. The SRAMs have only a typical timing view, so every timing
-figure that crosses one is an estimate. The top's figures after its clock tree rest on the
-partition's placed timing view, whose arcs do not include the partition's own clock tree, so
-they are not a result for the transports between the levels.
+decided something are in `runs/`, and `runs/signoff.csv` holds the figures that `signoff run
+--record` wrote. The SRAMs have only a typical timing view, so every timing figure that crosses
+one is an estimate. The top was placed and its tree built with the partition's views of its tree
+stage, and its detailed route and final stage read the views of the routed partition.
 
 ## What is done and what is open
 
 Done: the specification, interface and integration documents, the design review table, two
 Murphi models of the ordering rules and a transaction-level reference model, the full-size RTL of
 both levels, the self-checking top-level testbench (nine runs, a cycle model of the arbitration,
-coverage and mutants on three draws), the constraints of both levels in both modes, the flow of
-both levels by stage with designed floorplans, power grids, scan stitching and clock trees, the
-top's transport trunks and response chains and its clock spine, the scripts for routing, GDS and
-views (not yet run to the end), and the project's own checks: the floorplan and scan check with
-its planted faults, the four-state reset simulation and the scan shift simulation of both levels
-(both in CI), and flat timing with the clock report across both levels and the IR split, which
-have run only on stand-ins of the sign-off outputs.
+coverage and mutants on three draws, reset rounds with exact aging), the constraints of both
+levels in both modes, the flow of both levels by stage with designed floorplans, power grids,
+scan stitching, clock trees (the partition's column roots and the top's spine), routing, fill,
+GDS and views, the top's transport trunks and response chains, and the project's own checks: the
+floorplan and scan check with its planted faults, the four-state reset simulation and the scan
+shift simulation of both levels (both in CI), and flat timing with the clock report across both
+levels and the IR split, which have run only on stand-ins of the sign-off outputs.
 
 Open, with its figure in `signoff/pending` where `signoff` or a project script measures it:
 
-- The top's global route still overflows. With the transports as trunks and chains and the
-  bands widened to 29.97 um it fell from 700,233 to 354 after three rounds, but the stage then
-  stopped on EST-0005 in its electrical repair before it saved the database, so the top has no
-  global or detailed route.
-- The top's timing after its clock tree is read with the partition's placed view, whose arcs
-  leave out the partition's own clock tree, so the transports between the levels show about
-  -210 ps that is not a result. The top's tree reaches its registers at about 575 ps at SS,
-  which the partitions' insertion delay sets.
-- The partition misses setup (-103.2 ps) and hold (-100.4 ps) on its global routes, because its
-  free registers' clock trunk reads 140 ps later on the routes than on the tree stage's estimate.
-  Its utilization after hold repair is 62.0%, above the floorplan check's 60%.
-- No full `signoff` run exists for either level, so DRC, LVS, antennas, IR, the power grid and
-  the timing checks are not judged, and neither are flat timing, the clock report and the IR
-  split, which read `signoff`'s outputs.
-- The grant path's arc in the partition's placed view gives 346 ps where the partition's own
-  report gives 575 ps; no routed view has been read at the top.
-- The partition's scan chains are uneven (1,173 to 1,696 flops) and the top's own are 145 to
-  1,851.
+- Partition timing after extraction: setup -83.0 ps at SS on the arbitration into the macros'
+  write data, where hold repair put delay cells on the same paths for the macros' 50 ps hold
+  time, and hold misses on request copies fed straight from the ports and on scan inputs.
+- The partition's 406 input ports drive logic without a buffer, and 17 pins miss the 320 ps
+  slew limit by up to 20 ps.
+- Synthesis splits every port into bits, so gate-level simulation, power and IR cannot run on
+  either level. Keeping bus ports gives the same cells, but the scan stitching and the scan
+  shift simulation read the bit names and must change with it.
+- The top misses setup by 502.6 ps on its global routes: each transport buffer takes 120 to 200
+  ps on its route, and the top's registers are clocked up to 772 ps at SS against the 609 ps to
+  which the tree stage padded its taps on the placement estimate. Its global route keeps 322
+  overflow, and its detailed route ran one pass for time, leaving 105,634 markers.
+- Constant and case-analysis nets at the top (test mode, the reset synchronizers' inputs) are not
+  buffered, with slews up to 4.7 ns; timing repair cloned the sensor's sample clock mux, so the
+  divider drives 215 um of wire on the sensor clock's path.
+- No `signoff` result exists for the routed top, so flat timing, the clock report and the IR
+  split, which read `signoff`'s outputs, have not run on it either.
 - The four-state simulation cannot see an unknown that reaches an output only through an `if`
   condition, because Icarus takes the else branch of an unknown condition.
+- Two mutants survive and are listed here as weaknesses of the bench. In the partition's draw,
+  mutant 105 lets a column's request copies load during reset, which can only perform a write
+  that the core reset rules allow either to perform or to discard (a trial bench saw 13 to 16
+  writes performed against 12 to 15). In the top's draw, mutant 96 forces the prefetch queue's
+  push accept, which has not been analysed.
+- The partition's scan chains are uneven (1,173 to 1,696 flops) and the top's own are 145 to
+  1,851.
 
 ## Tools
 
