@@ -86,7 +86,16 @@ spacing and shorts on M2 to M4, where the band cells' pins and the trunks meet:
 Final stage and sign-off
 ------------------------
 
-The final stage (fill, extraction at three corners, GDS with the partition's layout) and a whole
-``signoff run signoff/gstm.toml`` were started on this database at the end of the round. They
-had not finished when this record was written, so the top has no extracted timing, no GDS
-result and no sign-off verdict here.
+The final stage placed 1,793,748 fillers, connected the supplies, wrote the database and
+extracted it. Its timing, with the three corners in one session:
+
+.. code-block:: text
+
+   ss setup -603.9 ps, tns -765433.2 ps, hold -121.1 ps
+   tt setup -397.7 ps, tns -135781.6 ps, hold -311.7 ps
+   ff setup -272.8 ps, tns -22889.7 ps, hold -426.0 ps
+
+The hold figures carry the slow corner's ``sensor_clk`` latency at TT and FF and are not results.
+The GDS stream and a whole ``signoff run signoff/gstm.toml`` were started after it, at the end
+of the round, and had not finished when this record was written, so the top has no GDS result
+and no sign-off verdict here.

@@ -28,3 +28,4 @@ e05726a,2026-12-20,gstm_bank_group,cts,-17.8,-37.5,7.0,n/a,n/a,11112,62
 8006858,2026-12-21,gstm,cts,-89.8,-15108.8,-576.6,n/a,n/a,84763,58
 8006858,2026-12-21,gstm,groute,-502.6,-421396.9,-423.8,322,n/a,84763,58
 c10598e,2026-12-21,gstm,route,-211.0,-75271.6,n/a,n/a,105634,84763,58
+c10598e,2026-12-21,gstm,final,-603.9,-765433.2,n/a,n/a,105634,84812,58

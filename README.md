@@ -26,9 +26,9 @@ The design is not signed off. The partition has been routed, filled and streamed
 bench, coverage and mutants pass, but it misses setup by 83 ps and hold by up to 64 ps, 17 pins
 miss the slew limit, and gate-level simulation, power and IR cannot run, because the netlists
 have one port per bit. The top has been routed with one pass of the detailed router, which left
-105,634 markers, and its global-route timing misses by 503 ps on the transports. Its final stage
-(fill, extraction, GDS) and its `signoff` run were started at the end of this round, and their
-results are not in this record.
+105,634 markers, filled and extracted; it misses setup by 604 ps at SS on the transports. Its GDS
+and its `signoff` run were started at the end of this round, and their results are not in this
+record.
 
 The RTL is frozen at commit `54f9c4b` (block plan, first section).
 
@@ -39,8 +39,8 @@ The RTL is frozen at commit `54f9c4b` (block plan, first section).
 | core clock at SS, placed | 909 ps, 27 ps setup uncertainty, 5% OCV | partition +15.2 ps; top -45.5 ps with the partition's views of its tree stage | `936c145`; `8006858` |
 | core clock at SS, after the clock tree | the same | partition -26.8 ps; top -89.8 ps | `8006858` |
 | core clock at SS, global routes | the same | partition -38.8 ps; top -502.6 ps | `8006858` |
-| core clock at SS, routed and extracted | the same | partition -83.0 ps (sign-off, 443 of 12,058 endpoints); top -211.0 ps on the placement estimate after one routing pass, not extracted | `542295d`; `c10598e` |
-| hold, routed and extracted | 8 ps uncertainty | partition -12.6 ps at FF, -28.5 ps at SS in func, -64.2 ps at SS in shift (sign-off); top not extracted | `542295d`; `c10598e` |
+| core clock at SS, routed and extracted | the same | partition -83.0 ps (sign-off, 443 of 12,058 endpoints); top -603.9 ps at SS in the final stage (TNS -765 ns), extracted with 105,634 markers left | `542295d`; `c10598e` |
+| hold, routed and extracted | 8 ps uncertainty | partition -12.6 ps at FF, -28.5 ps at SS in func, -64.2 ps at SS in shift (sign-off); top -426.0 ps at FF in the final stage's three-corner session, where `sensor_clk` takes the slow corner's latency, so not a result | `542295d`; `c10598e` |
 | grant path (partition output) | at the pin by 600 ps | 590.7 ps routed and extracted | `542295d` |
 | fabric clock | 400 MHz, asynchronous, 75 ps | crossings bounded by `set_max_delay`; not timed on the routed top | `c10598e` |
 | scan shift | 100 MHz, full scan and clock gating | 20 chains shift in simulation at both levels; the partition misses shift hold by 64.2 ps at SS | `6168149`; `542295d` |
