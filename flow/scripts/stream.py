@@ -47,10 +47,11 @@ output = db.Layout()
 output.dbu = layout.dbu
 output.create_cell(level).copy_tree(layout.cell(level))
 
-# the bank and queue macros ship no layout and stay black boxes
+# the bank and queue macros ship no layout, and the sensor comes from the analog team as a LEF
+# only, so they stay black boxes
 errors = 0
 for cell in output.each_cell():
-    if cell.is_empty() and not cell.name.startswith("fakeram"):
+    if cell.is_empty() and not (cell.name.startswith("fakeram") or cell.name == "thermal_sensor"):
         print(f"cell {cell.name} has no layout")
         errors += 1
 
