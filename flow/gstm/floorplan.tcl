@@ -269,8 +269,9 @@ foreach net [$block getNets] {
       lassign [lindex $trunk_stops $index] x y
       set y [expr {$y > $middle_y * $dbu ? $y + 2 * $dbu : $y - 2 * $dbu}]
       incr count
+      # a net named as its buffer makes the written netlist unreadable
       set buffer [insert_buffer -buffer_cell $trunk_cell -net [get_nets $trunk] -load_pins $pins \
-        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name trunk_$count -net_name trunk_$count]
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name trunk_$count -net_name trunk_net_$count]
       set trunk [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]
 
       # off the rows until global placement, which the power grid's checks would otherwise
