@@ -96,6 +96,22 @@ extracted it. Its timing, with the three corners in one session:
    ff setup -272.8 ps, tns -22889.7 ps, hold -426.0 ps
 
 The hold figures carry the slow corner's ``sensor_clk`` latency at TT and FF and are not results.
-The GDS stream and a whole ``signoff run signoff/gstm.toml`` were started after it, at the end
-of the round, and had not finished when this record was written, so the top has no GDS result
-and no sign-off verdict here.
+The GDS stream first stopped on the sensor, which has no layout (``cell thermal_sensor has no
+layout``), and keeps it a black box since ``4ec7e52``; the top's GDS is 396 MB with the four
+partitions' layouts merged.
+
+A whole ``signoff run signoff/gstm.toml -j 12 --record`` was then started and had not ended when
+this record was written. Its first lines:
+
+.. code-block:: text
+
+   ERROR rtl          error run: yosys exited with 1: layout/final.v:212993: ERROR: Failed to detect width for identifier \trunk_11!
+   ERROR structure    (the same)
+   ERROR crossings    (the same)
+   ERROR equiv        (the same)
+   ERROR gatesim      error final/build: (the same); error synth/build: the synth netlist lacks the RTL's ports core0_req_x, core0_req_y, ...
+   PASS  lock size design bench coverage mutants placement
+
+The floorplan named each trunk buffer and its output net alike (``trunk_11``), which Verilog does
+not allow and which also left the final stage's SPEF pins unmatched (STA-1652). The nets are
+named ``trunk_net_N`` since ``e9b4007``, which the next build of the top takes.

@@ -26,9 +26,11 @@ The design is not signed off. The partition has been routed, filled and streamed
 bench, coverage and mutants pass, but it misses setup by 83 ps and hold by up to 64 ps, 17 pins
 miss the slew limit, and gate-level simulation, power and IR cannot run, because the netlists
 have one port per bit. The top has been routed with one pass of the detailed router, which left
-105,634 markers, filled and extracted; it misses setup by 604 ps at SS on the transports. Its GDS
-and its `signoff` run were started at the end of this round, and their results are not in this
-record.
+105,634 markers, filled, extracted and streamed to GDS; it misses setup by 604 ps at SS on the
+transports. Its whole `signoff` run was started at the end of this round and had not ended. By
+then the checks that read its final netlist had stopped, since a trunk buffer and its output net
+share a name there (mended in the floorplan for the next build), and lock, size, design, bench,
+coverage, mutants and placement had passed.
 
 The RTL is frozen at commit `54f9c4b` (block plan, first section).
 
@@ -96,8 +98,8 @@ Open, with its figure in `signoff/pending` where `signoff` or a project script m
 - Constant and case-analysis nets at the top (test mode, the reset synchronizers' inputs) are not
   buffered, with slews up to 4.7 ns; timing repair cloned the sensor's sample clock mux, so the
   divider drives 215 um of wire on the sensor clock's path.
-- No `signoff` result exists for the routed top, so flat timing, the clock report and the IR
-  split, which read `signoff`'s outputs, have not run on it either.
+- No finished `signoff` run exists for the routed top, so flat timing, the clock report and the
+  IR split, which read `signoff`'s outputs, have not run on it either.
 - The four-state simulation cannot see an unknown that reaches an output only through an `if`
   condition, because Icarus takes the else branch of an unknown condition.
 - Two mutants survive and are listed here as weaknesses of the bench. In the partition's draw,
