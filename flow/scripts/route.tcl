@@ -4,6 +4,11 @@ set ::clock_tree_built 1
 read_constraints func
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 
+# a level's own repair on the global routes, before they are detailed
+if {[file exists flow/$level/repair_groute.tcl]} {
+  source flow/$level/repair_groute.tcl
+}
+
 # detailed routing on the global route's guides
 # The router's later passes only revisit the regions with markers left, and on the partition
 # each of its first passes took 10 to 26 minutes, so the run stops after 20 passes with
