@@ -79,3 +79,4 @@ fbb6f67,2026-12-21,gstm,groute,-224.2,-35295.3,-301.0,3442,n/a,n/a,n/a
 73860d7,2026-12-22,gstm_bank_group,final,-96.7,-3309.9,2.6,n/a,0,11158,62
 73860d7,2026-12-22,gstm,place,-8.1,-14.9,n/a,n/a,n/a,85313,43
 73860d7,2026-12-22,gstm,cts,-75.5,-840.7,-349.1,n/a,n/a,87225,44
+73860d7,2026-12-23,gstm,groute,-208.2,-11202.1,-354.9,0,n/a,n/a,n/a

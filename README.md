@@ -57,7 +57,7 @@ timing as their reason.
 |---|---|---|---|
 | core clock at SS, placed | 909 ps, 27 ps setup uncertainty, 5% OCV | partition +36.1 ps; top +62.3 ps with the transport registers, +18.2 ps in the taller outline, +20.7 ps on the views of the rebuilt partition, -8.1 ps with the far sets moved (AXI outputs) | `7dbc28b`; `bc19612`; `77ac0fe`; `5528bba`; `8c4ff3a` |
 | core clock at SS, after the clock tree | the same | partition +7.5 ps; top -163.9 ps with the transport registers, -137.9 ps with the gate copies (a prefetch writer's gate copy's enable from P0; TNS -1.5 ns), -161.3 ps on the views of the rebuilt partition (TNS -2.0 ns), -75.5 ps with the far sets moved (TNS -0.84 ns; the AXI read data into the prefetch beat registers, clocked 121 ps before the input budget's reference); on views of the partition's tree database -45.5 ps with both corners in one session and -44.4 ps with SS alone (the grant path into a transport gate's enable); -75.5 ps again on the routed partition's views (both corners) and -112.6 ps with SS alone | `7dbc28b`; `bc19612`; `77ac0fe`; `5528bba`; `8c4ff3a`; `73860d7` |
-| core clock at SS, global routes | the same | partition -68.9 ps after setup and hold repair there; top -291.6 ps with the transport registers on routes that keep 48,028 overflow, -344.0 ps after ten rounds of overflow repair and the repair's incremental route, and -48.0 ps on the repaired netlist routed afresh (scratch session); -280.5 ps on the fresh routes with the views of the rebuilt partition (TNS -22.7 ns); -253.0 ps with the far sets moved, on views of the partition's tree database after three rounds of repair on the fresh routes (TNS -15.3 ns, both corners in one session) | `3ad6973`; `5e09d96`; `77ac0fe`; `5528bba`; `73860d7` |
+| core clock at SS, global routes | the same | partition -68.9 ps after setup and hold repair there; top -291.6 ps with the transport registers on routes that keep 48,028 overflow, -344.0 ps after ten rounds of overflow repair and the repair's incremental route, and -48.0 ps on the repaired netlist routed afresh (scratch session); -280.5 ps on the fresh routes with the views of the rebuilt partition (TNS -22.7 ns); -253.0 ps with the far sets moved, on views of the partition's tree database after three rounds of repair on the fresh routes (TNS -15.3 ns, both corners in one session); -208.2 ps on the routed partition's views (TNS -11.2 ns), and -74.2 ps (TNS -0.32 ns, 4 slew misses) after the route stage's slew and setup repair on the global routes' own parasitics | `3ad6973`; `5e09d96`; `77ac0fe`; `5528bba`; `73860d7`; `43f2578` |
 | core clock at SS, routed and extracted | the same | partition -96.7 ps (sign-off, 248 of 12,062 endpoints), outputs +10.9 ps; top -751.9 ps (sign-off, 3,610 of 22,211 endpoints) with 55,621 markers left | `3ad6973`; `0d0d6fa` |
 | hold, routed and extracted | 8 ps uncertainty | partition +2.6 ps at FF and +5.6 ps at SS in both modes (sign-off); top -101.2 ps at SS and -73.5 ps at FF from the sensor's trip registers to its trip pins, -86.8 ps at SS on scan inputs in shift (sign-off) | `3ad6973`; `0d0d6fa` |
 | flat timing across both levels | every mode and corner | func setup -621.5 ps and hold -100.1 ps at SS, -260.0 and -73.3 ps at FF; shift setup +454.8 ps, hold -132.8 ps at SS on input ports (`scripts/flat_timing.tcl` on the sign-off outputs) | `0d0d6fa` |
@@ -74,8 +74,8 @@ timing as their reason.
 | pin edges and order | cores 0-3 north, 4-7 south, west for AXI, AHB, `throttle` | passes `scripts/check_floorplan.py` on the routed databases | `0d0d6fa` |
 | layers | partition M1-M5, top M1-M7, M8-M9 power | passes `scripts/check_floorplan.py` on the routed databases | `0d0d6fa` |
 | partition route | clean | no overflow, no marker after the detailed route (71 min at 8 threads; 84 min in run `8c4ff3a` and 152 min in run `73860d7`); sign-off DRC, LVS and routing pass | `3ad6973`; `8c4ff3a`; `73860d7` |
-| top global route | no overflow | 48,028 after three rounds with the transport registers; 3,442 after three rounds with bands of 43.2 um; 1 after ten rounds; none after the fresh route of the repaired netlist; with the far sets moved, on views of the partition's tree database, none after the first route and 1 after the fresh route (155 min for the stage) | `5e09d96`; `fbb6f67`; `77ac0fe`; `5528bba`; `73860d7` |
-| top detailed route | clean | 55,621 markers after two passes (2 h 27 min, 8 threads); 25,590 after four passes in the 182.4 um outline (89 min, 8 threads) | `0d0d6fa`; `5528bba` |
+| top global route | no overflow | 48,028 after three rounds with the transport registers; 3,442 after three rounds with bands of 43.2 um; 1 after ten rounds; none after the fresh route of the repaired netlist; with the far sets moved, on views of the partition's tree database, none after the first route and 1 after the fresh route (155 min for the stage); on the routed partition's views none after either (88 and 114 min of routing, 233 min for the stage) | `5e09d96`; `fbb6f67`; `77ac0fe`; `5528bba`; `73860d7` |
+| top detailed route | clean | 55,621 markers after two passes (2 h 27 min, 8 threads); 25,590 after four passes in the 182.4 um outline (89 min, 8 threads); with the far sets moved, on the trial's global routes 125,986 after one pass (65 min, 6 threads), and on the routed partition's views after the route stage's repair 234,247 counted at 60% of the first pass, which had not ended when this was written | `0d0d6fa`; `5528bba`; `73860d7`; `43f2578` |
 | static IR drop | 2% (0.5% partition, 1.5% top) | partition VDD 0.325% and VSS 0.305% with strap pairs at the column ends (sign-off); top VDD 17.857% and VSS 20.143% at the descriptor queue macro, which the grid left unconnected, and `VDD_SENSE` not computed (sign-off, IR split); the grid now gives the queue vias, and the sensor bump's feed points lie on the sensor's own straps | `3ad6973`; `0d0d6fa`; `cfeed47` |
 | reset outputs known | no control output unknown after reset | four-state simulation passes, 5,892 checks | `a5c5a76` |
 | peak throughput | 8 reads per cycle | 8.00 | bench `workload` |
@@ -139,7 +139,15 @@ Open, with its figure in `signoff/pending` where `signoff` or a project script m
   repair (run `73860d7`): the transport sets' gated branches arrive up to about 120 ps after the
   mean, the rounds estimate what they change on placement, and 594 pins, 187 of them partition
   inputs, kept more than the 320 ps slew limit on the global routes (run record "Top on the
-  partition's tree views, and the input budgets' reference").
+  partition's tree views, and the input budgets' reference"). On the routed partition's views
+  the stage left -208.2 ps at SS and 450 slew misses (run `73860d7`), worst on a response
+  transport's OR links. The placement estimate misses the detours of long nets through the
+  full bands, so since `17b7124` the route stage repairs slew, setup and hold on the global
+  routes' own parasitics before the detailed route: there it took the top to 4 slew misses and
+  -74.2 ps at SS (TNS -0.32 ns). Hold is repaired at SS alone with a 35 ps margin, which in a
+  scratch session on the trial left -10.8 ps at FF on the prefetch engine's beat registers
+  (run record "Top on the routed partition's views: repair on the global routes, and a first
+  detailed pass").
 - The top's tree stage inserts 25,561 hold cells (run `5528bba`), and 21,645 on the tree views
   with the far sets moved (run `73860d7`): 7,503 on the core ports' entry registers behind the
   request inputs, 2,969 on the ping-pong buffer macros' inputs, 2,704 between the entry and
@@ -168,7 +176,7 @@ Open, with its figure in `signoff/pending` where `signoff` or a project script m
   gave run `3ad6973`'s figures both times (-96.7 ps at SS and +2.6 ps of hold at FF in the final
   stage, no route marker); its stages took 40 and 17 minutes up to the end of the tree, 43 and
   18 for the global route, 210 and 84 for the detailed route and 10 and 5 for the final stage and
-  views (runs `7798a6d` and `8c4ff3a`), and its sign-off 29 minutes (run `8c4ff3a`). The partition's rebuild from its tree to its
+  views (runs `7798a6d` and `8c4ff3a`), and its sign-off 29 minutes (run `8c4ff3a`), and 57 minutes with signoff 1.6d beside the top's stages, with the same verdict and figures (run `73860d7`). The partition's rebuild from its tree to its
   sign-off took about two hours (run `3ad6973`), and the top's global route stage alone 108
   minutes (run `5528bba`), before a detailed route whose passes take about 20 minutes each
   (run `5528bba`), so the whole rebuild with both sign-offs runs past a working session. A third
