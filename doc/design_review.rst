@@ -66,14 +66,14 @@ argument.
        SS with LVT, 960 ps with derate and uncertainty, against 909 ps.
      - Arbitration cone in SLVT, holds as clock gates, a 600 ps output budget for the grant
        outputs in all four placements.
-     - placed partition at SS, run ``2548adc``: ``req_hold[2]`` at 575.0 ps against 600 (+25.0 ps). Routed and extracted partition at SS, run ``542295d``: the latest grant output ``req_hold[1]`` at 590.7 ps after the registers' mean clock arrival against 600 (+9.3 ps). In the rebuilt top's final stage at SS (run ``0d0d6fa``, extracted with 55,621 markers left) the grant path misses by 114.3 ps: ``u_bank_group0/req_hold[8]`` leaves the partition 854.0 ps after its clock pin (at 399.9 ps) and reaches the enable of the prefetch drain's write gate at 1461.6 ps, against 1347.3 ps
+     - placed partition at SS, run ``2548adc``: ``req_hold[2]`` at 575.0 ps against 600 (+25.0 ps). Routed and extracted partition at SS, run ``542295d``: the latest grant output ``req_hold[1]`` at 590.7 ps after the registers' mean clock arrival against 600 (+9.3 ps). In the rebuilt top's final stage at SS (run ``0d0d6fa``, extracted with 55,621 markers left) the grant path misses by 114.3 ps: ``u_bank_group0/req_hold[8]`` leaves the partition 854.0 ps after its clock pin (at 399.9 ps) and reaches the enable of the prefetch drain's write gate at 1461.6 ps, against 1347.3 ps. On the routed partition's views, in the top's final stage at SS with SS alone loaded (run ``43f2578``, extracted with 329,407 markers left), the grant path misses by 28.6 ps: ``u_bank_group2/req_hold[3]`` leaves the partition 827.9 ps after its clock pin (at 331.8 ps) and reaches request transport 3's far set valid at 1443.2 ps, against 1414.6 ps
    * - DR-8
      - serious
      - The top units come to about 20,000 cells at synthesis and 28,000 placed, so the whole is
        above the stated 104,000.
      - The derivation is in the plan and is corrected from the first synthesis. Nothing is
        padded or cut, and the locked ceilings hold either way.
-     - first synthesis by unit at ``018281a``: partition 23,186, top 17,770, whole 110,514 (block plan, Sizes). The response chains and trunks raise the top to 21,593 at synthesis and 32,567 placed (run ``718e627``). After routing (run ``0d0d6fa``, by ``scripts/check_floorplan.py`` on the final databases) the partition has 39,552 cells and the top's own level 61,042, so 219,250 in all, about twice the stated figure: input buffers (2,562 in each partition, 1,516 at the top), hold delay cells (about 21,700 at the top's tree stage, on core port inputs and scan links) and timing repair make most of the growth
+     - first synthesis by unit at ``018281a``: partition 23,186, top 17,770, whole 110,514 (block plan, Sizes). The response chains and trunks raise the top to 21,593 at synthesis and 32,567 placed (run ``718e627``). After routing (run ``0d0d6fa``, by ``scripts/check_floorplan.py`` on the final databases) the partition has 39,552 cells and the top's own level 61,042, so 219,250 in all, about twice the stated figure: input buffers (2,562 in each partition, 1,516 at the top), hold delay cells (about 21,700 at the top's tree stage, on core port inputs and scan links) and timing repair make most of the growth. On the routed partition's views (run ``43f2578``, the same script) the partition has 38,892 cells and the top's own level 77,920, 22,525 of them hold cells, so 233,488 in all
    * - DR-9
      - minor
      - Core 0 reads P0 and then P3 on consecutive cycles. P0's clock-gated response register
@@ -91,13 +91,13 @@ argument.
      - The south half of each cut carries 1,225 signals. Without band M2 it is 97% full, and a
        700 um transport on M2 misses timing.
      - Bands of 26 um, the prefetch stream split across both bands, M2 kept for drops.
-     - open. The transports as trunks and chains brought the nets across a cut from up to 3,740 to 2,390 to 2,702, and the overflow from 700,233 to 129,277 after three rounds (run ``54f9c4b``) and 12,065 after fifteen with lower reductions, all but a few hundred in the bands. With the bands widened to 29.97 um (run ``718e627``) and lower reductions, three rounds leave 354 (tree of run ``3caa8fa``) and 322 (run ``8006858``, M6 181, M4 102, M2 30). One pass of the detailed router left 105,634 markers, mostly on M2 to M4 (run ``c10598e``), and the transports miss setup by 502.6 ps at SS on the global routes, 120 to 200 ps a trunk buffer, so the band transports do not yet make their cycle. The rebuild with input buffers (run ``0d0d6fa``) left 336 overflow after three rounds (M6 209, M4 81, M2 37) and 55,621 markers after two detailed passes (2 h 27 min at 8 threads), with -535.0 ps at SS in the final stage. The transports run east to west, so over a partition they have only M6, and in the bands M2, M4 and M6, while the vertical M7 carried 2.6% of the global routes. With the transport registers of DR-14 a request crosses the strip twice between its home partition and the next, 3,677 signals cross a cut over P1, and three rounds left 48,028 overflow (run ``5e09d96``). With bands of 43.2 um (outline 1,095.072 x 182.4 um) three rounds leave 3,442 (run ``fbb6f67``) and ten rounds 1 (run ``77ac0fe``), but after the repair on the global routes the far transports miss by 344.0 ps at SS there, on repeater nets that detour on M2. Routed afresh after that repair, on the views of the rebuilt partition, the global routes keep no overflow (run ``5528bba``), and four detailed passes left 25,590 markers (M4 8,116, M2 6,349, M3 6,147; 11,789 in the north band, 10,133 in the south band, 3,668 in the partition row; densest at the ping-pong buffers' pin edge and in the bands over P1), which sign-off has not read. With the far sets moved halfway along their trunks, on views of the partition's tree database, the first global route kept no overflow (M2 34.3%, M4 34.5%, M6 32.8% of capacity used) and the fresh route of the repaired netlist 1, on M2 (run ``73860d7``); one detailed pass of those routes left 125,986 markers (65 minutes at 6 threads; shorts and end-of-line keep-outs on M2 to M4 most of them), and a second was stopped. On the routed partition's views both global routes keep no overflow (run ``73860d7``), while the congestion map puts the bands beside the partitions at 80 to 100% of their capacity; whether the top's low reductions (0.15 on M2 down to 0 on M6 and M7) leave the detailed router too little room was not tried; after the route stage's repair on those routes, the one detailed pass that was started had counted 234,247 markers at 60%, unfinished when this entry was written (run ``43f2578``)
+     - open. The transports as trunks and chains brought the nets across a cut from up to 3,740 to 2,390 to 2,702, and the overflow from 700,233 to 129,277 after three rounds (run ``54f9c4b``) and 12,065 after fifteen with lower reductions, all but a few hundred in the bands. With the bands widened to 29.97 um (run ``718e627``) and lower reductions, three rounds leave 354 (tree of run ``3caa8fa``) and 322 (run ``8006858``, M6 181, M4 102, M2 30). One pass of the detailed router left 105,634 markers, mostly on M2 to M4 (run ``c10598e``), and the transports miss setup by 502.6 ps at SS on the global routes, 120 to 200 ps a trunk buffer, so the band transports do not yet make their cycle. The rebuild with input buffers (run ``0d0d6fa``) left 336 overflow after three rounds (M6 209, M4 81, M2 37) and 55,621 markers after two detailed passes (2 h 27 min at 8 threads), with -535.0 ps at SS in the final stage. The transports run east to west, so over a partition they have only M6, and in the bands M2, M4 and M6, while the vertical M7 carried 2.6% of the global routes. With the transport registers of DR-14 a request crosses the strip twice between its home partition and the next, 3,677 signals cross a cut over P1, and three rounds left 48,028 overflow (run ``5e09d96``). With bands of 43.2 um (outline 1,095.072 x 182.4 um) three rounds leave 3,442 (run ``fbb6f67``) and ten rounds 1 (run ``77ac0fe``), but after the repair on the global routes the far transports miss by 344.0 ps at SS there, on repeater nets that detour on M2. Routed afresh after that repair, on the views of the rebuilt partition, the global routes keep no overflow (run ``5528bba``), and four detailed passes left 25,590 markers (M4 8,116, M2 6,349, M3 6,147; 11,789 in the north band, 10,133 in the south band, 3,668 in the partition row; densest at the ping-pong buffers' pin edge and in the bands over P1), which sign-off has not read. With the far sets moved halfway along their trunks, on views of the partition's tree database, the first global route kept no overflow (M2 34.3%, M4 34.5%, M6 32.8% of capacity used) and the fresh route of the repaired netlist 1, on M2 (run ``73860d7``); one detailed pass of those routes left 125,986 markers (65 minutes at 6 threads; shorts and end-of-line keep-outs on M2 to M4 most of them), and a second was stopped. On the routed partition's views both global routes keep no overflow (run ``73860d7``), while the congestion map puts the bands beside the partitions at 80 to 100% of their capacity; whether the top's low reductions (0.15 on M2 down to 0 on M6 and M7) leave the detailed router too little room was not tried; after the route stage's repair on those routes, one detailed pass left 329,407 markers (92 minutes at 8 threads, shorts on M2 60,098 and M4 47,681 the most; run ``43f2578``). Of the 63,936 that the router's report lists (at most 10,000 of a type), 30,506 lie in the north band, 27,116 in the south band, 5,730 in the west region and 390 over the four partitions, while the bands' cells cover about 10% of their area, so the markers come from the wiring. A scratch first global route of that build's tree with the reductions raised (M2 and M3 0.3, M4 0.25, M5 0.15, M6 and M7 0.05) kept 4,321 overflow after ten rounds (M6 2,155, M4 1,363, M2 775) and 12% more wire, so the horizontal layers have no capacity to spare in the bands and the reductions alone cannot give the detailed router room. Still open: room for the transports across a cut
    * - DR-12
      - minor
      - ``throttle`` registered at the sensor has about 450 um to its pin, leaving 31 ps on M4 and
        failing on M2.
      - ``throttle`` is registered again at the west edge.
-     - ``throttle`` at SS after the top's clock tree, on the placement estimate (tree stage of run ``3caa8fa``): +320.5 ps against the 450 ps output budget, 92 ps from the west register's clock to the pin. In the rebuilt top's final stage at SS, routed and extracted (run ``0d0d6fa``): +240.3 ps, the register clocked at 693.7 ps and 234.4 ps from its clock to the pin
+     - ``throttle`` at SS after the top's clock tree, on the placement estimate (tree stage of run ``3caa8fa``): +320.5 ps against the 450 ps output budget, 92 ps from the west register's clock to the pin. In the rebuilt top's final stage at SS, routed and extracted (run ``0d0d6fa``): +240.3 ps, the register clocked at 693.7 ps and 234.4 ps from its clock to the pin. On the routed partition's views, final stage at SS with SS alone loaded (run ``43f2578``): +346.3 ps, the register clocked at 651.8 ps and 142.0 ps from its clock to the pin
    * - DR-13
      - serious
      - After a swap, a core write mapped before the flip still waits at a bank when the engine's

@@ -80,3 +80,5 @@ fbb6f67,2026-12-21,gstm,groute,-224.2,-35295.3,-301.0,3442,n/a,n/a,n/a
 73860d7,2026-12-22,gstm,place,-8.1,-14.9,n/a,n/a,n/a,85313,43
 73860d7,2026-12-22,gstm,cts,-75.5,-840.7,-349.1,n/a,n/a,87225,44
 73860d7,2026-12-23,gstm,groute,-208.2,-11202.1,-354.9,0,n/a,n/a,n/a
+43f2578,2026-12-23,gstm,route,-67.1,-334.6,-48.8,n/a,329407,n/a,n/a
+43f2578,2026-12-23,gstm,final,-91.8,-7953.2,-373.0,n/a,329407,88492,45

@@ -20,7 +20,7 @@ the ends, with M5 on top.
 The top on its global routes (run `77ac0fe`), 1,095.072 x 182.4 um, drawn as macros over
 placement density: the west region with the ping-pong buffers, the four partitions with their
 channels, the sensor slot at the midpoint, and the bands along the north and south edges. The
-routed top of run `0d0d6fa`, where the M8 and M9 mesh covers most of the picture, is in
+routed top of run `43f2578`, where the M8 and M9 mesh covers most of the picture, is in
 `runs/gstm_final_layout.png`.
 
 The design is not signed off. In the partition's latest whole `signoff` run (run `8c4ff3a`, the
@@ -75,13 +75,13 @@ timing as their reason.
 | layers | partition M1-M5, top M1-M7, M8-M9 power | passes `scripts/check_floorplan.py` on the routed databases | `0d0d6fa` |
 | partition route | clean | no overflow, no marker after the detailed route (71 min at 8 threads; 84 min in run `8c4ff3a` and 152 min in run `73860d7`); sign-off DRC, LVS and routing pass | `3ad6973`; `8c4ff3a`; `73860d7` |
 | top global route | no overflow | 48,028 after three rounds with the transport registers; 3,442 after three rounds with bands of 43.2 um; 1 after ten rounds; none after the fresh route of the repaired netlist; with the far sets moved, on views of the partition's tree database, none after the first route and 1 after the fresh route (155 min for the stage); on the routed partition's views none after either (88 and 114 min of routing, 233 min for the stage) | `5e09d96`; `fbb6f67`; `77ac0fe`; `5528bba`; `73860d7` |
-| top detailed route | clean | 55,621 markers after two passes (2 h 27 min, 8 threads); 25,590 after four passes in the 182.4 um outline (89 min, 8 threads); with the far sets moved, on the trial's global routes 125,986 after one pass (65 min, 6 threads), and on the routed partition's views after the route stage's repair 234,247 counted at 60% of the first pass, which had not ended when this was written | `0d0d6fa`; `5528bba`; `73860d7`; `43f2578` |
+| top detailed route | clean | 55,621 markers after two passes (2 h 27 min, 8 threads); 25,590 after four passes in the 182.4 um outline (89 min, 8 threads); with the far sets moved, on the trial's global routes 125,986 after one pass (65 min, 6 threads), and on the routed partition's views after the route stage's repair 329,407 after one pass (92 min, 8 threads), nine tenths of those that the router's report lists in the bands | `0d0d6fa`; `5528bba`; `73860d7`; `43f2578` |
 | static IR drop | 2% (0.5% partition, 1.5% top) | partition VDD 0.325% and VSS 0.305% with strap pairs at the column ends (sign-off); top VDD 17.857% and VSS 20.143% at the descriptor queue macro, which the grid left unconnected, and `VDD_SENSE` not computed (sign-off, IR split); the grid now gives the queue vias, and the sensor bump's feed points lie on the sensor's own straps | `3ad6973`; `0d0d6fa`; `cfeed47` |
 | reset outputs known | no control output unknown after reset | four-state simulation passes, 5,892 checks | `a5c5a76` |
 | peak throughput | 8 reads per cycle | 8.00 | bench `workload` |
 | read latency without contention | at most 8 cycles | 8, with the transport registers | bench `workload` |
 | power | no target | partition 47.84 mW at TT on the bench's workload; the top 272.84 mW, counting each partition with the figure of run `0d0d6fa` (sign-off) | `3ad6973`; `0d0d6fa` |
-| size | about 104,000 placed cells | 114,337 at synthesis; 219,250 routed (partition 39,552, top level 61,042); partition 38,892 routed; the top level 30,240 at synthesis with the transport registers, 83,371 after its tree (34,409 hold delay cells), 68,353 after the tree with the gate copies (22,293 hold delay cells); on views of the partition's tree database with the far sets moved, 69,724 after the tree (21,645 hold cells) and 74,198 after the global route stage | `54f9c4b`; `0d0d6fa`; `3ad6973`; `bc19612`; `77ac0fe`; `73860d7` |
+| size | about 104,000 placed cells | 114,337 at synthesis; 219,250 routed (partition 39,552, top level 61,042); 233,488 routed on the routed partition's views (partition 38,892, top level 77,920 with 22,525 hold cells, run `43f2578`); partition 38,892 routed; the top level 30,240 at synthesis with the transport registers, 83,371 after its tree (34,409 hold delay cells), 68,353 after the tree with the gate copies (22,293 hold delay cells); on views of the partition's tree database with the far sets moved, 69,724 after the tree (21,645 hold cells) and 74,198 after the global route stage | `54f9c4b`; `0d0d6fa`; `3ad6973`; `bc19612`; `77ac0fe`; `73860d7` |
 
 A run is named by the commit it was made from. The run table and a record of each run that
 decided something are in `runs/`, and `runs/signoff.csv` holds the figures that `signoff run
