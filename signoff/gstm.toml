@@ -84,10 +84,12 @@ to = ["u_ahb_regs.response_rdata_fabric", "u_ahb_regs.response_error_fabric"]
 reason = "the core side holds the response from before the acknowledge rises, and the fabric side takes it only on the synchronized acknowledge"
 
 # scan ports in the functional mode
+# the fabric chain's last register drives scan_out[19], which the functional SDC budgets against
+# the fabric clock, so that path is synchronous and is no crossing
 [[crossing]]
 scheme = "static"
-from = ["scan_in", "u_ahb_regs.desc_src"]
-to = ["u_bank_group*.scan_in", "scan_out"]
+from = ["scan_in"]
+to = ["u_bank_group*.scan_in"]
 reason = "the scan ports carry nothing in the functional mode, where scan_en holds every flop on its functional input; shift times the chains"
 
 # fixed fields of every read burst (interface specification, AXI4 read master)
