@@ -189,3 +189,46 @@ misses by 28.6 ps at SS: ``u_bank_group2/req_hold[3]`` leaves P2 827.9 ps after 
 which the tree reaches at 331.8 ps, and meets request transport 3's far set valid at 1,443.2 ps
 against 1,414.6 ps. ``throttle`` meets its 450 ps output budget by 346.3 ps at SS, 142.0 ps from
 its register's clock pin (at 651.8 ps) to the pin.
+
+Sign-off
+--------
+
+``signoff run signoff/gstm.toml -j 8`` (signoff 1.6d) started on the final stage's database at
+14:34 and was still running its IR check (VSS) 2 h 35 min later, when this record was written; its
+IR, routing, clocks, levels and constraint checks had not reported, and the run has no verdict
+here. What it had reported:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - size, structure, design, equiv, rtl, bench, coverage, gatesim, mutants, placement, power,
+       grid, parasitics, corners
+     - pass
+   * - crossings
+     - fail: the static scan entry named ``u_ahb_regs.desc_src`` and ``scan_out``, which match
+       no crossing, since ``scan_out[19]`` is budgeted against the fabric clock like the fabric
+       chain's last register. With the entry renewed (``ef5a8cd``), ``signoff run --only
+       crossings`` on the same database passes
+   * - slack
+     - open, 34 of 42: func setup -91.8 ps at SS (408 of 31,581 endpoints, TNS -9.9 ns); hold
+       -8.4 ps at SS, -12.6 ps at TT and -18.4 ps at FF in func, ``ahb_hreadyout`` -5.3 ps at FF,
+       shift hold -31.7 ps at SS on the sensor domain's scan links
+   * - electrical
+     - open, 7 of 13: 279 pins over the 320 ps slew limit at SS, 185 at TT, 316 at FF, worst
+       ``trunk_33/A`` at 867 ps
+   * - drc
+     - open, 3 of 31 on the deck's 418 of the die's 2,090 windows: M4 may not bend 8,917, M4
+       spacing 7,547 and 7,416, M5 spacing 3,052 and 868, M6 may not bend 545
+   * - lvs
+     - open, 6 of 7: 1,150 shorts, the supplies among them
+
+Flat timing (``make flat-timing`` and ``make clock-report`` on these outputs and the partition's
+of run ``73860d7``) fails: func setup -172.5 ps at SS (1,197 endpoints, request transport 3's
+near set valid into P3's bank selects) and +93.4 ps at FF, hold -93.6 ps at SS and -69.1 ps at FF
+in both modes, from the partitions' response registers into the response transports' side
+registers. The clock report puts the top's 3,760 registers at 548.8 to 697.7 ps at SS (mean
+631.2 ps) and the partitions' at means of 520.0 to 568.3 ps, so the partitions' registers are
+clocked 63 to 111 ps before the top's on average, which the hold misses out of the partitions
+pay. The CI run on ``ef5a8cd`` passed in 1,832 seconds beside the sign-off run.

@@ -43,7 +43,11 @@ stage was lost with the machine that ran it, so the top has no extracted or sign
 run `0d0d6fa`. With the far sets moved halfway along their trunks, a build on views of the
 partition's tree database (run `73860d7`) kept 1 overflow after the fresh global route and missed
 by 253.0 ps at SS there, on near and far transports into P3 and P0 whose gated clock branches
-arrive late and whose last wires to the partition pins keep up to 638 ps of slew. An ECO stage for
+arrive late and whose last wires to the partition pins keep up to 638 ps of slew. On the routed partition's views (run `43f2578`), the route stage's repair on the global routes
+and one detailed pass left 329,407 markers, nine tenths of those listed in the bands, and the top's
+whole sign-off run on that route reads setup -91.8 ps at SS, hold -18.4 ps at FF, 279 slew misses
+at SS, 28 of 31 DRC rule items failing and 1,150 LVS shorts; it was still in its IR check when this
+was written, so its IR, routing, clock and level items have no figure here yet. An ECO stage for
 routed databases exists. On the partition it buffered the outputs and mended hold but lost 210 ps
 of setup, so it is not yet part of the flow.
 
@@ -58,11 +62,11 @@ timing as their reason.
 | core clock at SS, placed | 909 ps, 27 ps setup uncertainty, 5% OCV | partition +36.1 ps; top +62.3 ps with the transport registers, +18.2 ps in the taller outline, +20.7 ps on the views of the rebuilt partition, -8.1 ps with the far sets moved (AXI outputs) | `7dbc28b`; `bc19612`; `77ac0fe`; `5528bba`; `8c4ff3a` |
 | core clock at SS, after the clock tree | the same | partition +7.5 ps; top -163.9 ps with the transport registers, -137.9 ps with the gate copies (a prefetch writer's gate copy's enable from P0; TNS -1.5 ns), -161.3 ps on the views of the rebuilt partition (TNS -2.0 ns), -75.5 ps with the far sets moved (TNS -0.84 ns; the AXI read data into the prefetch beat registers, clocked 121 ps before the input budget's reference); on views of the partition's tree database -45.5 ps with both corners in one session and -44.4 ps with SS alone (the grant path into a transport gate's enable); -75.5 ps again on the routed partition's views (both corners) and -112.6 ps with SS alone | `7dbc28b`; `bc19612`; `77ac0fe`; `5528bba`; `8c4ff3a`; `73860d7` |
 | core clock at SS, global routes | the same | partition -68.9 ps after setup and hold repair there; top -291.6 ps with the transport registers on routes that keep 48,028 overflow, -344.0 ps after ten rounds of overflow repair and the repair's incremental route, and -48.0 ps on the repaired netlist routed afresh (scratch session); -280.5 ps on the fresh routes with the views of the rebuilt partition (TNS -22.7 ns); -253.0 ps with the far sets moved, on views of the partition's tree database after three rounds of repair on the fresh routes (TNS -15.3 ns, both corners in one session); -208.2 ps on the routed partition's views (TNS -11.2 ns), and -74.2 ps (TNS -0.32 ns, 4 slew misses) after the route stage's slew and setup repair on the global routes' own parasitics | `3ad6973`; `5e09d96`; `77ac0fe`; `5528bba`; `73860d7`; `43f2578` |
-| core clock at SS, routed and extracted | the same | partition -96.7 ps (sign-off, 248 of 12,062 endpoints), outputs +10.9 ps; top -751.9 ps (sign-off, 3,610 of 22,211 endpoints) with 55,621 markers left | `3ad6973`; `0d0d6fa` |
-| hold, routed and extracted | 8 ps uncertainty | partition +2.6 ps at FF and +5.6 ps at SS in both modes (sign-off); top -101.2 ps at SS and -73.5 ps at FF from the sensor's trip registers to its trip pins, -86.8 ps at SS on scan inputs in shift (sign-off) | `3ad6973`; `0d0d6fa` |
-| flat timing across both levels | every mode and corner | func setup -621.5 ps and hold -100.1 ps at SS, -260.0 and -73.3 ps at FF; shift setup +454.8 ps, hold -132.8 ps at SS on input ports (`scripts/flat_timing.tcl` on the sign-off outputs) | `0d0d6fa` |
-| grant path (partition output) | at the pin by 600 ps | 590.7 ps routed and extracted; at the top, -114.3 ps at SS into the prefetch drain's write gate in the final stage | `542295d`; `0d0d6fa` |
-| `throttle` | 450 ps output budget | +240.3 ps at SS, routed and extracted (final stage) | `0d0d6fa` |
+| core clock at SS, routed and extracted | the same | partition -96.7 ps (sign-off, 248 of 12,062 endpoints), outputs +10.9 ps; top -751.9 ps (sign-off, 3,610 of 22,211 endpoints) with 55,621 markers left; -91.8 ps (sign-off, 408 of 31,581 endpoints, TNS -9.9 ns) on the routed partition's views with 329,407 markers left | `3ad6973`; `0d0d6fa`; `43f2578` |
+| hold, routed and extracted | 8 ps uncertainty | partition +2.6 ps at FF and +5.6 ps at SS in both modes (sign-off); top -101.2 ps at SS and -73.5 ps at FF from the sensor's trip registers to its trip pins, -86.8 ps at SS on scan inputs in shift (sign-off); on the routed partition's views -8.4 ps at SS and -18.4 ps at FF in func on core port 4's entry registers and a scan link, -31.7 ps at SS in shift (sign-off) | `3ad6973`; `0d0d6fa`; `43f2578` |
+| flat timing across both levels | every mode and corner | func setup -621.5 ps and hold -100.1 ps at SS, -260.0 and -73.3 ps at FF; shift setup +454.8 ps, hold -132.8 ps at SS on input ports (`scripts/flat_timing.tcl` on the sign-off outputs); on the routed partition's views func setup -172.5 ps at SS and +93.4 ps at FF, hold -93.6 ps at SS and -69.1 ps at FF from the partitions' response registers into the response transports | `0d0d6fa`; `43f2578` |
+| grant path (partition output) | at the pin by 600 ps | 590.7 ps routed and extracted; at the top, -114.3 ps at SS into the prefetch drain's write gate in the final stage; -28.6 ps at SS into a request transport's far set valid on the routed partition's views (final stage, SS alone) | `542295d`; `0d0d6fa`; `43f2578` |
+| `throttle` | 450 ps output budget | +240.3 ps at SS, routed and extracted (final stage); +346.3 ps on the routed partition's views (final stage, SS alone) | `0d0d6fa`; `43f2578` |
 | fabric clock | 400 MHz, asynchronous, 75 ps | `hclk` paths +775.5 ps setup at SS and +2.4 ps hold at FF in func (sign-off's path reports); the fabric scan chain's ports are budgeted against `hclk`, and sign-off's constrained and exceptions checks pass on the routed top | `0d0d6fa`; `a6792e5` |
 | scan shift | 100 MHz, full scan and clock gating | 20 chains shift in simulation at both levels; partition shift hold +2.6 ps at FF (sign-off) | `1a1d6ce`; `3ad6973` |
 | port delays | core 320 ps, AXI 500 ps, `throttle` 450 ps, AHB 1.1 ns | in the SDC of both modes; held by `signoff --early` in CI | CI |
@@ -167,7 +171,12 @@ Open, with its figure in `signoff/pending` where `signoff` or a project script m
   (run `5528bba`, stopped after four of the stage's twenty passes to end in the session), most on
   M2 to M4 in the bands over P1 and at the ping-pong buffers' pin edge; a scratch route of the
   earlier routes went from 97,835 to 10,260 markers in eight passes (2 h 30 min) and was stopped.
-  Sign-off has not read a route of this outline.
+  Sign-off has not read a route of this outline before run `43f2578`, whose one detailed pass
+  on the routed partition's views left 329,407 markers, nine tenths of the listed ones in the
+  bands, where the cells cover about 10% of the area; raising the layer reductions to 0.3 on M2
+  and M3 left 4,321 overflow on the first global route (scratch session), so the bands have no
+  horizontal capacity to spare (run record "Top on the routed partition's views: detailed route,
+  final stage and sign-off").
 - The grid and bump fixes for the descriptor queue and `VDD_SENSE`, the repair of `scan_mode`'s
   net and the merge of the sample clock mux's clone have run up to the tree or the global route
   but not to sign-off, so the IR, electrical and flat timing rows from `0d0d6fa` stand.
