@@ -434,6 +434,37 @@ proc move_scan_enable {command code result operation} {
   set ::scan_enable_moved [list [llength [dict get $held 1]] [llength [dict get $held 0]] $gates]
 }
 
+# port budgets
+# The SDC counts the port budgets from the mean clock arrival at the registers, which sign-off
+# takes over the top's own registers, since it times the partitions by their views. Flat, the
+# partitions' registers joined that mean and took it 73 ps earlier at SS, so every core input
+# read up to 78 ps short of hold there (run 43f2578). Each time the SDC sources the helper
+# that measures the mean, the registers inside the partition copies are left out of it.
+proc top_registers_only {command code result op} {
+  if {[lindex $command 0] ne "source" || [file tail [lindex $command end]] ne "sdc.tcl"
+      || [info commands ::clock_arrival::latencies] eq ""} {
+    return
+  }
+  catch {rename ::clock_arrival::latencies_flat {}}
+  rename ::clock_arrival::latencies ::clock_arrival::latencies_flat
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    dict for {clock pins} [latencies_flat $skip] {
+      dict for {pin corners} $pins {
+        if {[lsearch -exact $::copies [lindex [split [sta::get_full_name $pin] /] 0]] < 0} {
+          dict set found $clock $pin $corners
+        }
+      }
+    }
+    return $found
+  }
+  incr ::budget_helpers
+}
+set budget_helpers 0
+if {$level ne $partition} {
+  trace add execution source leave top_registers_only
+}
+
 # constraints, as signoff reads them
 set ::clock_tree_built 1
 set scan_enable_moved {}
@@ -443,6 +474,12 @@ if {$mode eq "shift"} {
 set messages [captured {source $constraints}]
 foreach line [warnings $messages {not found|no valid objects|Error}] {
   fail "constraints: $line"
+}
+if {$level ne $partition} {
+  trace remove execution source leave top_registers_only
+  if {$budget_helpers == 0} {
+    fail "constraints: $constraints never sources the helper whose mean the port budgets count from"
+  }
 }
 if {$mode eq "shift"} {
   if {![llength $scan_enable_moved]} {

@@ -64,7 +64,7 @@ timing as their reason.
 | core clock at SS, global routes | the same | partition -68.9 ps after setup and hold repair there; top -291.6 ps with the transport registers on routes that keep 48,028 overflow, -344.0 ps after ten rounds of overflow repair and the repair's incremental route, and -48.0 ps on the repaired netlist routed afresh (scratch session); -280.5 ps on the fresh routes with the views of the rebuilt partition (TNS -22.7 ns); -253.0 ps with the far sets moved, on views of the partition's tree database after three rounds of repair on the fresh routes (TNS -15.3 ns, both corners in one session); -208.2 ps on the routed partition's views (TNS -11.2 ns), and -74.2 ps (TNS -0.32 ns, 4 slew misses) after the route stage's slew and setup repair on the global routes' own parasitics | `3ad6973`; `5e09d96`; `77ac0fe`; `5528bba`; `73860d7`; `43f2578` |
 | core clock at SS, routed and extracted | the same | partition -96.7 ps (sign-off, 248 of 12,062 endpoints), outputs +10.9 ps; top -751.9 ps (sign-off, 3,610 of 22,211 endpoints) with 55,621 markers left; -91.8 ps (sign-off, 408 of 31,581 endpoints, TNS -9.9 ns) on the routed partition's views with 329,407 markers left | `3ad6973`; `0d0d6fa`; `43f2578` |
 | hold, routed and extracted | 8 ps uncertainty | partition +2.6 ps at FF and +5.6 ps at SS in both modes (sign-off); top -101.2 ps at SS and -73.5 ps at FF from the sensor's trip registers to its trip pins, -86.8 ps at SS on scan inputs in shift (sign-off); on the routed partition's views -8.4 ps at SS and -18.4 ps at FF in func on core port 4's entry registers and a scan link, -31.7 ps at SS in shift (sign-off) | `3ad6973`; `0d0d6fa`; `43f2578` |
-| flat timing across both levels | every mode and corner | func setup -621.5 ps and hold -100.1 ps at SS, -260.0 and -73.3 ps at FF; shift setup +454.8 ps, hold -132.8 ps at SS on input ports (`scripts/flat_timing.tcl` on the sign-off outputs); on the routed partition's views func setup -172.5 ps at SS and +93.4 ps at FF, hold -93.6 ps at SS and -69.1 ps at FF from the partitions' response registers into the response transports | `0d0d6fa`; `43f2578` |
+| flat timing across both levels | every mode and corner | func setup -621.5 ps and hold -100.1 ps at SS, -260.0 and -73.3 ps at FF; shift setup +454.8 ps, hold -132.8 ps at SS on input ports (`scripts/flat_timing.tcl` on the sign-off outputs); on the routed partition's views func setup -172.5 ps at SS and +111.2 ps at FF, hold -93.6 ps at SS and -69.1 ps at FF from the partitions' response registers into the response transports, with the port budgets counted from the top's own registers as in sign-off | `0d0d6fa`; `43f2578` |
 | grant path (partition output) | at the pin by 600 ps | 590.7 ps routed and extracted; at the top, -114.3 ps at SS into the prefetch drain's write gate in the final stage; -28.6 ps at SS into a request transport's far set valid on the routed partition's views (final stage, SS alone) | `542295d`; `0d0d6fa`; `43f2578` |
 | `throttle` | 450 ps output budget | +240.3 ps at SS, routed and extracted (final stage); +346.3 ps on the routed partition's views (final stage, SS alone) | `0d0d6fa`; `43f2578` |
 | fabric clock | 400 MHz, asynchronous, 75 ps | `hclk` paths +775.5 ps setup at SS and +2.4 ps hold at FF in func (sign-off's path reports); the fabric scan chain's ports are budgeted against `hclk`, and sign-off's constrained and exceptions checks pass on the routed top | `0d0d6fa`; `a6792e5` |
