@@ -23,7 +23,8 @@ TOP_RTL := rtl/gstm_pkg.sv rtl/gstm_clock_gate.sv \
 SENSOR_VIEWS := views/thermal_sensor.lef views/thermal_sensor_ss.lib views/thermal_sensor_tt.lib \
   views/thermal_sensor_ff.lib
 PARTITION_VIEWS := $(PARTITION_DIR)/$(PARTITION).lef $(PARTITION_DIR)/$(PARTITION)_ss.lib \
-  $(PARTITION_DIR)/$(PARTITION)_tt.lib $(PARTITION_DIR)/$(PARTITION)_ff.lib
+  $(PARTITION_DIR)/$(PARTITION)_tt.lib $(PARTITION_DIR)/$(PARTITION)_ff.lib \
+  $(foreach corner,ss tt ff,$(PARTITION_DIR)/$(PARTITION)_$(corner)_early.lib)
 OPEN := flow/scripts/open.tcl
 
 # the top's floorplan checks in CI need only the partition's pins and arcs, which its placed
@@ -47,6 +48,7 @@ $(TOP)_ENV := LEVEL=$(TOP) RESULTS=$(TOP_DIR) THREADS=$(THREADS) PERIOD_PS=909 \
     views/thermal_sensor_ss.lib" \
   MACRO_LEFS="$(KIT)/lef/fakeram7_64x256.lef $(KIT)/lef/fakeram_32x46.lef views/thermal_sensor.lef $(PARTITION_DIR)/$(PARTITION).lef" \
   MACRO_LIBS="$(KIT)/lib/NLDM/fakeram7_64x256.lib $(KIT)/lib/NLDM/fakeram_32x46.lib views/thermal_sensor_CORNER.lib $(PARTITION_DIR)/$(PARTITION)_CORNER.lib" \
+  EARLY_LIBS="$(PARTITION_DIR)/$(PARTITION)_CORNER_early.lib" \
   TOP_LAYER=M7 PLACE_DENSITY=0.55 PLACE_ROUTABILITY=0 SETUP_MARGIN=60 GROUTE_ROUNDS=10 GROUTE_RESISTANCE=1 GROUTE_REROUTE=1 \
   GROUTE_ADJUST="M2 0.15 M3 0.1 M4 0.05 M5 0.05 M6 0 M7 0"
 
@@ -111,7 +113,7 @@ $(PARTITION_DIR)/6_final.gds: $(PARTITION_DIR)/6_final.odb ;
 
 # the abstract: LEF of the routed partition, and Liberty one corner a session
 $(eval $(call stage,$(PARTITION),abstract,$(PARTITION).lef,\
-  $(PARTITION_DIR)/$(VIEWS_FROM).odb $(OPEN) flow/scripts/abstract.tcl flow/scripts/group_buses.py \
+  $(PARTITION_DIR)/$(VIEWS_FROM).odb $(OPEN) flow/scripts/abstract.tcl flow/scripts/group_buses.py flow/scripts/view_tables.py \
   $(wildcard flow/$(PARTITION)/*.sdc),\
   $(SHELL) -c 'for corner in SS TT FF; do CORNER=$$$$corner ABSTRACT_SOURCE=$(VIEWS_FROM) $(OPENROAD) flow/scripts/abstract.tcl || exit 1; done'))
 $(filter-out %.lef,$(PARTITION_VIEWS)): $(PARTITION_DIR)/$(PARTITION).lef ;
@@ -138,7 +140,7 @@ $(eval $(call stage,$(TOP),place,3_place.odb,\
   $(SENSOR_VIEWS) $(PARTITION_VIEWS),\
   $(OPENROAD) flow/scripts/place.tcl))
 $(eval $(call stage,$(TOP),cts,4_cts.odb,\
-  $(TOP_DIR)/3_place.odb $(OPEN) flow/scripts/cts.tcl flow/scripts/hold_delays.tcl flow/scripts/clock_buffer.tcl flow/$(TOP)/clock.tcl $(wildcard flow/$(TOP)/*.sdc) \
+  $(TOP_DIR)/3_place.odb $(OPEN) flow/scripts/cts.tcl flow/scripts/hold_delays.tcl flow/scripts/clock_buffer.tcl flow/$(TOP)/clock.tcl flow/$(TOP)/early_views.tcl $(wildcard flow/$(TOP)/*.sdc) \
   $(SENSOR_VIEWS) $(PARTITION_VIEWS),\
   $(OPENROAD) flow/scripts/cts.tcl))
 $(eval $(call stage,$(TOP),groute,5_1_grt.odb,\
@@ -146,7 +148,7 @@ $(eval $(call stage,$(TOP),groute,5_1_grt.odb,\
   $(SENSOR_VIEWS) $(PARTITION_VIEWS),\
   $(OPENROAD_IMAGE) flow/scripts/groute.tcl))
 $(eval $(call stage,$(TOP),route,5_2_route.odb,\
-  $(TOP_DIR)/5_1_grt.odb $(OPEN) flow/scripts/route.tcl flow/$(TOP)/repair_groute.tcl $(wildcard flow/$(TOP)/*.sdc) \
+  $(TOP_DIR)/5_1_grt.odb $(OPEN) flow/scripts/route.tcl flow/$(TOP)/repair_groute.tcl flow/$(TOP)/early_views.tcl $(wildcard flow/$(TOP)/*.sdc) \
   $(SENSOR_VIEWS) $(PARTITION_VIEWS),\
   $(OPENROAD) flow/scripts/route.tcl))
 $(eval $(call stage,$(TOP),eco,5_3_eco.odb,\

@@ -4,6 +4,8 @@
 # level right under the four partitions' clock pins, and ends in taps about 57 um apart. The
 # tree builder then grows a local tree under each tap, and the taps are padded to one arrival
 # that is the partitions' insertion delay after their pins.
+source flow/gstm/early_views.tcl
+
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm clk] getNet]

@@ -22,6 +22,8 @@
 # +19.9 ps at SS (1,203 hold buffers) and -10.8 ps at FF, on the prefetch engine's beat registers
 # behind the AXI read data, which meet hold at SS with more than the margin.
 
+source flow/gstm/early_views.tcl
+
 if {[info exists ::env(GROUTE_ADJUST)]} {
   foreach {layer adjustment} $::env(GROUTE_ADJUST) {
     set_global_routing_layer_adjustment $layer $adjustment
