@@ -195,8 +195,9 @@ Sign-off
 
 ``signoff run signoff/gstm.toml -j 8`` (signoff 1.6d) started on the final stage's database at
 14:34 and was still running its IR check (VSS) 2 h 35 min later, when this record was written; its
-IR, routing, clocks, levels and constraint checks had not reported, and the run has no verdict
-here. What it had reported:
+IR, routing, clocks, levels and constraint checks had not reported, and the run stopped with the
+machine's session without a verdict. Those checks were run again with ``--only`` on the same
+database, as the record on the timing views and the route repair gives. What it had reported:
 
 .. list-table::
    :header-rows: 1

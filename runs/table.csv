@@ -82,3 +82,4 @@ fbb6f67,2026-12-21,gstm,groute,-224.2,-35295.3,-301.0,3442,n/a,n/a,n/a
 73860d7,2026-12-23,gstm,groute,-208.2,-11202.1,-354.9,0,n/a,n/a,n/a
 43f2578,2026-12-23,gstm,route,-67.1,-334.6,-48.8,n/a,329407,n/a,n/a
 43f2578,2026-12-23,gstm,final,-91.8,-7953.2,-373.0,n/a,329407,88492,45
+6daf364,2026-12-23,gstm,cts,-73.1,-904.9,-340.2,n/a,n/a,87407,44

@@ -46,8 +46,15 @@ by 253.0 ps at SS there, on near and far transports into P3 and P0 whose gated c
 arrive late and whose last wires to the partition pins keep up to 638 ps of slew. On the routed partition's views (run `43f2578`), the route stage's repair on the global routes
 and one detailed pass left 329,407 markers, nine tenths of those listed in the bands, and the top's
 whole sign-off run on that route reads setup -91.8 ps at SS, hold -18.4 ps at FF, 279 slew misses
-at SS, 28 of 31 DRC rule items failing and 1,150 LVS shorts; it was still in its IR check when this
-was written, so its IR, routing, clock and level items have no figure here yet. An ECO stage for
+at SS, 28 of 31 DRC rule items failing and 1,150 LVS shorts, 120,966 shorts in its routing check,
+port skew 101.2 ps at SS and a static drop of 12.1% on VDD at the partitions' centres. One
+detailed pass without the route stage's repair left 113,824 markers, so that repair and its
+incremental routes cost the router about three times the markers. Flat timing showed that the
+partition's timing views gave each output its latest arrival alone and each input check at no
+input slew, so the top's own timing saw neither the response transports' hold misses (-93.6 ps
+at SS flat) nor the full request setup misses (-172.5 ps). The views now carry setup tables over
+the input slew and an early view for hold (commit `6daf364`), and the top is being rebuilt on
+them; its tree stage reads -73.1 ps at SS. An ECO stage for
 routed databases exists. On the partition it buffered the outputs and mended hold but lost 210 ps
 of setup, so it is not yet part of the flow.
 
@@ -70,7 +77,7 @@ timing as their reason.
 | fabric clock | 400 MHz, asynchronous, 75 ps | `hclk` paths +775.5 ps setup at SS and +2.4 ps hold at FF in func (sign-off's path reports); the fabric scan chain's ports are budgeted against `hclk`, and sign-off's constrained and exceptions checks pass on the routed top | `0d0d6fa`; `a6792e5` |
 | scan shift | 100 MHz, full scan and clock gating | 20 chains shift in simulation at both levels; partition shift hold +2.6 ps at FF (sign-off) | `1a1d6ce`; `3ad6973` |
 | port delays | core 320 ps, AXI 500 ps, `throttle` 450 ps, AHB 1.1 ns | in the SDC of both modes; held by `signoff --early` in CI | CI |
-| port skew | within 5% of the period (45.45 ps) of the mean | top 108.2 ps at SS, 188 of 3,758 port registers over (sign-off); the clock report puts the top's registers 106.0 ps off their mean at SS and 64.9 ps at FF | `0d0d6fa` |
+| port skew | within 5% of the period (45.45 ps) of the mean | top 108.2 ps at SS, 188 of 3,758 port registers over (sign-off); the clock report puts the top's registers 106.0 ps off their mean at SS and 64.9 ps at FF; on the routed partition's views 101.2 ps at SS (775 of 3,758), 69.9 ps at TT and 51.6 ps at FF (sign-off) | `0d0d6fa`; `43f2578` |
 | SLVT share | at most 25% of cells | partition 12.2%, top level 7.0%, 10.8% with the four partitions, routed | `0d0d6fa` |
 | outline | strip of about 6 to 1 | 1,095.072 x 182.4 um, 6.00 to 1, with bands of 43.2 um | `fbb6f67` |
 | partition utilization | starts at 54% | 58% placed, 62% after the tree, 62.3% routed | `3ad6973` |
@@ -80,7 +87,7 @@ timing as their reason.
 | partition route | clean | no overflow, no marker after the detailed route (71 min at 8 threads; 84 min in run `8c4ff3a` and 152 min in run `73860d7`); sign-off DRC, LVS and routing pass | `3ad6973`; `8c4ff3a`; `73860d7` |
 | top global route | no overflow | 48,028 after three rounds with the transport registers; 3,442 after three rounds with bands of 43.2 um; 1 after ten rounds; none after the fresh route of the repaired netlist; with the far sets moved, on views of the partition's tree database, none after the first route and 1 after the fresh route (155 min for the stage); on the routed partition's views none after either (88 and 114 min of routing, 233 min for the stage) | `5e09d96`; `fbb6f67`; `77ac0fe`; `5528bba`; `73860d7` |
 | top detailed route | clean | 55,621 markers after two passes (2 h 27 min, 8 threads); 25,590 after four passes in the 182.4 um outline (89 min, 8 threads); with the far sets moved, on the trial's global routes 125,986 after one pass (65 min, 6 threads), and on the routed partition's views after the route stage's repair 329,407 after one pass (92 min, 8 threads), nine tenths of those that the router's report lists in the bands | `0d0d6fa`; `5528bba`; `73860d7`; `43f2578` |
-| static IR drop | 2% (0.5% partition, 1.5% top) | partition VDD 0.325% and VSS 0.305% with strap pairs at the column ends (sign-off); top VDD 17.857% and VSS 20.143% at the descriptor queue macro, which the grid left unconnected, and `VDD_SENSE` not computed (sign-off, IR split); the grid now gives the queue vias, and the sensor bump's feed points lie on the sensor's own straps | `3ad6973`; `0d0d6fa`; `cfeed47` |
+| static IR drop | 2% (0.5% partition, 1.5% top) | partition VDD 0.325% and VSS 0.305% with strap pairs at the column ends (sign-off); top VDD 17.857% and VSS 20.143% at the descriptor queue macro, which the grid left unconnected, and `VDD_SENSE` not computed (sign-off, IR split); on the routed partition's views top VDD 12.142% and VSS 10.923% at the partitions' centres, 5 to 7% at the top's cells in the bands, `VDD_SENSE` 0.022% (sign-off, IR split; 21 bumps a rail) | `3ad6973`; `0d0d6fa`; `43f2578` |
 | reset outputs known | no control output unknown after reset | four-state simulation passes, 5,892 checks | `a5c5a76` |
 | peak throughput | 8 reads per cycle | 8.00 | bench `workload` |
 | read latency without contention | at most 8 cycles | 8, with the transport registers | bench `workload` |
