@@ -11,8 +11,10 @@ specified in the Interface specification, and the block's construction in the bl
 Resets and clocks
 =================
 
-``rst_n`` resets the whole core domain and discards every accepted request, reads included. The
-following must therefore be reset with ``rst_n``, and never left running across it:
+``rst_n`` resets the whole core domain and discards every accepted request, reads included. It
+must be held low for at least 8 rising edges of ``clk`` and 4 of ``ahb_hclk``, so that the
+fabric side of the configuration slave sees the reset before the core domain leaves it. The
+following must be reset with ``rst_n``, and never left running across it:
 
 * every vision core attached to a core port, because a core that keeps running would pair later
   responses with the reads that were discarded;

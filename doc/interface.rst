@@ -70,8 +70,9 @@ Clocks, resets and test
      - ``clk``
      - chain outputs, in the same order
 
-Both clocks must run while their resets are asserted. In scan shift every clock runs at 10 ns
-with ``scan_en`` = 1 and ``scan_mode`` = 1.
+Both clocks must run while their resets are asserted. Either clock may run at any period longer
+than its nominal one. The bound on wait states holds at the nominal periods. In scan shift every
+clock runs at 10 ns with ``scan_en`` = 1 and ``scan_mode`` = 1.
 
 Core port
 ---------
@@ -143,7 +144,8 @@ AXI4 read master
 ----------------
 
 The write channels are absent. Signals that AXI4 defines and this list omits (``arlock``,
-``arqos``, ``arregion``, user signals) are taken as zero.
+``arqos``, ``arregion``, user signals) are taken as zero. Every AXI output is driven from
+registers and depends on no input in the same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +463,9 @@ The word is then found as follows, with 4 bank bits.
 
 Because W is at least 4, ``L[3:0]`` equals ``ex[3:0]``. Any 16 consecutive words of a row, and
 any 16 consecutive rows of one column, therefore lie in 16 different banks. Bank b is held by
-partition ``u_bank_group<b/4>``.
+partition ``u_bank_group<b/4>``. With ``BANKS_PER_GROUP`` = 2 there are 3 bank bits: bank =
+L[2:0] xor ey[2:0], word = {half, L[10:3]}, and bank b is held by ``u_bank_group<b/2>``. The runs
+of consecutive words and rows that fall in different banks are then 8 long.
 
 .. list-table:: Worked examples
    :header-rows: 1
@@ -719,10 +723,12 @@ until the core side has acted.
      - 0
      - [7:0] last temperature code, [8] a code has arrived since ``rst_n``, [9] alarm
 
-``STATUS.busy`` is 1 while the queue holds an entry, a burst is outstanding, a prefetch write is
-pending or a swap is in progress. A W1C bit that is set by the hardware in the cycle in which it
-is cleared stays set. ``DROPS`` can count up to eight drops in one cycle, and drops in the cycle
-in which it is cleared are counted after the clear.
+``STATUS.busy`` is 1 while the queue holds an entry, the engine holds a descriptor or marker
+that it has taken, a burst is outstanding, a prefetch write is pending or a swap is in progress.
+A W1C bit that is set by the hardware in the cycle in which it is cleared stays set. ``DROPS``
+can count up to eight drops in one cycle. A dropped write is counted at E3, two edges after it
+leaves the skid buffer, and drops in the cycle in which ``DROPS`` is cleared are counted after the
+clear.
 
 Writes to ``ID`` and ``TEMP`` are ignored, and reads of ``DESC_PUSH`` and ``SWAP`` return 0. An
 address above 0x028 reads 0 and ignores writes, with OKAY and no wait state. The staging registers
@@ -745,9 +751,9 @@ The following transfers receive the two-cycle ERROR response (``ahb_hresp`` high
 * A write to ``DESC_PUSH`` or ``SWAP`` while the queue has no free slot. Nothing is queued.
 
 The number of wait states of a core-domain transfer is not fixed, because it depends on the phase
-of the two clocks. With both clocks at their nominal periods it is at least one and at most 20
-``ahb_hclk`` cycles, counted from the address phase to the cycle that completes the transfer,
-including the time for the handshake of a previous core-domain transfer to return to idle.
+of the two clocks. With both clocks at their nominal periods it has at least 1 and at most 20
+wait states (``ahb_hclk`` cycles with ``ahb_hreadyout`` low), including the time for the
+handshake of a previous core-domain transfer to return to idle.
 
 
 Sensor and throttle
@@ -763,7 +769,8 @@ the alarm.
 reset. From then on it follows the sensor's alarm. A change of the temperature across ``trip``,
 or a change of ``trip`` or ``sensor_enable``, reaches ``throttle`` within 40 cycles. After
 ``rst_n`` the first code arrives within 320 cycles of ``req_ready`` rising when ``sensor_enable``
-is 1.
+is 1. After a CTRL write sets ``sensor_enable``, the first code arrives within 320 cycles of its
+completion.
 
 
 Resets
@@ -774,10 +781,10 @@ Each reset acts on its own domain. The other domain keeps running.
 Core reset
 ----------
 
-``rst_n`` must be held low for at least 8 rising edges of ``clk``. The core domain leaves reset a
-fixed number of edges after ``rst_n`` rises, the same for every register of the domain, and
-``req_ready`` rises at the next edge, at the latest at the 8th rising edge after ``rst_n``
-rises.
+``rst_n`` must be held low for at least 8 rising edges of ``clk`` and 4 of ``ahb_hclk``. The
+core domain leaves reset a fixed number of edges after ``rst_n`` rises, the same for every
+register of the domain, and ``req_ready`` rises at the next edge, at the latest at the 8th rising
+edge after ``rst_n`` rises.
 
 The assertion of ``rst_n`` reaches every unit through the synchronizer and two register stages.
 ``req_ready``, ``axi_arvalid`` and ``axi_rready`` are low from the second rising edge of ``clk``
