@@ -150,7 +150,8 @@ leave the 27 ps setup uncertainty to the side that owns the register.
        the top drives it from a stage register placed beside the partition
    * - ``scan_en``
      - 150
-     - driven from the top's port, so that its tree inside the partition has most of the cycle
+     - driven from the top's port, so that its tree inside the partition has most of the cycle.
+       It is timed in shift against the 10 ns clock and held at 0 in the functional mode
    * - ``req_hold``, ``pending_half``
      - 600
      - latest time at the pin, leaving the top 282 ps to its clock gates

@@ -469,12 +469,16 @@ Modes
      - ``scan_en`` = 0, ``scan_mode`` = 0
      - ``clk`` 909 ps, ``hclk`` 2.5 ns, ``sensor_clk`` generated
    * - ``shift``
-     - ``scan_en`` = 1, ``scan_mode`` = 1
+     - ``scan_mode`` = 1, ``scan_en`` timed from its port
      - every clock at 10 ns, with the sensor-domain registers on ``clk`` through
        ``gstm_clock_mux`` and the sensor's own clock pin held low
 
 Every flop except those of the reset synchronizers is scanned. There are 20 chains, four in each
-partition and four at the top. Clock gates take ``scan_en`` as their test enable.
+partition and four at the top. Clock gates take ``scan_en`` as their test enable. The shift
+mode times ``scan_en`` from its port to the scan flops' SE pins and the clock gates' test
+enables, and at the top into the partitions' ``scan_en`` pins, against the 10 ns clock with each
+level's port budget. Its arrival before the capture edge and its hold after the
+last shift edge are both checked.
 
 
 Memories

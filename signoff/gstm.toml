@@ -140,6 +140,11 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 
 [[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
 name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 5.0]

@@ -60,7 +60,6 @@ input_ns = [0.025, 0.3]
 
 [[timing.port]]
 name = ["scan_en"]
-modes = ["func"]
 input_ns = [0.0, 0.15]
 
 [[timing.port]]

@@ -46,12 +46,12 @@ set_output_delay {*}$core_clock -min 0 $axi_outputs
 set_output_delay {*}$core_clock -max 450 [get_ports throttle]
 set_output_delay {*}$core_clock -min 0 [get_ports throttle]
 
-# scan enable, at rest through functional operation, so that its tree has the cycle; in
-# shift it is held by case analysis
-set_input_delay {*}$core_clock -max 0 [get_ports scan_en]
+# scan enable, a tenth of the shift period, so that its trees across the strip and inside the
+# partitions have the rest; func.sdc holds it at 0, and shift.sdc times it
+set_input_delay {*}$core_clock -max 1000 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 
-# other scan ports, half the core period on each side
+# other scan ports, half the period on each side
 set_input_delay {*}$core_clock -max [expr {$core_period / 2}] $scan_inputs
 set_input_delay {*}$core_clock -min 0 $scan_inputs
 set_output_delay {*}$core_clock -max [expr {$core_period / 2}] $scan_outputs

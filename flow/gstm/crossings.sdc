@@ -12,11 +12,12 @@ set_false_path -hold -from [get_clocks hclk] -to $core_sync_inputs
 
 # the data of a transfer is held stable from before its request rises until after the
 # acknowledge, and is taken only once the synchronized level is seen, so it gets the
-# same bound and no hold check.
+# same bound and no hold check. Towards hclk the bound starts at the core registers, because
+# the fabric chain's scan flops also take scan_en, which shift times as a port with both checks.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks hclk]
+set_false_path -hold -from [all_registers -clock clk] -to [get_clocks hclk]
 
 # rst_n and ahb_hresetn assert asynchronously at their reset synchronizers, and the
 # release is retimed there

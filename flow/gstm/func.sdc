@@ -17,7 +17,7 @@ set_clock_uncertainty 75 [get_clocks hclk]
 
 # functional mode
 # scan_mode low selects the divided clock at the sensor clock muxes, and the scan enable
-# stays low outside shift, where shift.sdc times the scan paths
+# stays low outside shift, where shift.sdc times it with the scan paths
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 

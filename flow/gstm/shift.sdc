@@ -7,9 +7,11 @@ set_clock_uncertainty -setup 27 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
 # shift mode
-# every scan flop takes its scan input and the clock gates pass the clock; the sensor
-# registers take clk through their mux and the sensor's own clock pin is held low
-set_case_analysis 1 [get_ports scan_en]
+# scan_mode high makes the sensor registers take clk through their mux and holds the sensor's
+# own clock pin low. scan_en is left free, so that the switch between shift and capture is
+# timed: from its port to the scan flops' SE pins, the clock gates' test enables and the
+# partitions' scan_en pins (whose views carry its arcs), against this clock with the budget in
+# budgets.sdc, both its arrival before the capture edge and its hold after the last shift edge
 set_case_analysis 1 [get_ports scan_mode]
 
 source flow/gstm/crossings.sdc

@@ -33,8 +33,9 @@ set_output_delay {*}$outside -min 0 $grant_outputs
 set_output_delay {*}$outside -max [expr {$clock_period - 250 - 27}] $response_outputs
 set_output_delay {*}$outside -min 0 $response_outputs
 
-# scan enable, at rest through functional operation and driven straight from the top's
-# port, so that its tree has most of the cycle; in shift it is held by case analysis
+# scan enable, driven from the top's port, so that its tree inside the partition has most of
+# the cycle; shift.sdc times it against the 10 ns shift clock, func.sdc holds it at 0, and the
+# flow's repairs, which free it, time it against the core clock
 set_input_delay {*}$outside -max 150 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 

@@ -4,7 +4,7 @@ set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # functional mode
-# the scan enable stays low outside shift, and shift.sdc times the scan paths
+# the scan enable stays low outside shift, and shift.sdc times it with the scan paths
 set_case_analysis 0 [get_ports scan_en]
 
 # derates

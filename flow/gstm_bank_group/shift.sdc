@@ -3,8 +3,11 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# every scan flop takes its scan input, and the clock gates pass the clock
-set_case_analysis 1 [get_ports scan_en]
+# shift mode
+# scan_en is left free, so that the switch between shift and capture is timed: from its port
+# to the scan flops' SE pins and to the clock gates' test enables, against this clock with the
+# budget in budgets.sdc, both its arrival before the capture edge and its hold after the last
+# shift edge; the scan paths and the capture paths are timed at the shift period alike
 
 # derates
 set_timing_derate -early 0.95

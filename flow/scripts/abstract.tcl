@@ -10,6 +10,9 @@ if {$::env(ABSTRACT_SOURCE) ne "3_place"} {
   set ::clock_tree_built 1
 }
 read_constraints func
+# the scan enable is left free, so that the view carries its setup and hold arcs and the top's
+# shift mode times it into the partition's pins; the functional mode at the top holds it at 0
+unset_case_analysis [get_ports scan_en]
 if {$::env(ABSTRACT_SOURCE) eq "6_final"} {
   read_spef $results/$::env(ABSTRACT_SOURCE).spef
 } else {
@@ -39,9 +42,15 @@ set ::input_max_transition 320
 # -91.8 ps (run 43f2578). The model is therefore written with the data inputs at a sharp slew
 # and at the slew limit, and each setup constraint becomes a table over the pin's slew. Hold
 # keeps the sharp slew's constraint, which is the larger.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 set data_inputs {}
 foreach port [all_inputs] {
-  if {[get_full_name $port] ne "clk"} {
+  if {[get_full_name $port] ni $clock_ports} {
     lappend data_inputs $port
   }
 }
