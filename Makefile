@@ -168,6 +168,29 @@ $(eval $(call stage,$(TOP),final,6_final.odb,\
   $(SHELL) -c '$(OPENROAD_IMAGE) flow/scripts/final.tcl && $(STREAM) $(PARTITION_DIR)/6_final.gds'))
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb ;
 
+# the top's abstract, from its routed database: LEF, and Liberty one corner a session
+$(eval $(call stage,$(TOP),abstract,$(TOP).lef,\
+  $(TOP_DIR)/6_final.odb $(OPEN) flow/scripts/abstract.tcl flow/scripts/group_buses.py flow/scripts/view_tables.py \
+  $(wildcard flow/$(TOP)/*.sdc) $(SENSOR_VIEWS) $(PARTITION_VIEWS),\
+  $(SHELL) -c 'for corner in SS TT FF; do CORNER=$$$$corner ABSTRACT_SOURCE=6_final $(OPENROAD) flow/scripts/abstract.tcl || exit 1; done'))
+TOP_VIEWS := $(TOP_DIR)/$(TOP).lef $(foreach corner,ss tt ff,$(TOP_DIR)/$(TOP)_$(corner).lib)
+$(filter-out %.lef,$(TOP_VIEWS)): $(TOP_DIR)/$(TOP).lef ;
+
+# hand-off views of the routed top: GDS with the partitions merged, abstract, Liberty of each
+# corner, netlist and SPEF. The constraints of both modes keep their folder, since each sources
+# the others by that path from the folder above, and budgets.sdc sources the installed sign-off's
+# sdc.tcl for its reference registers.
+HANDOFF_DIR := $(BUILD)/handoff
+handoff: $(TOP_DIR)/6_final.gds $(TOP_VIEWS)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/flow/$(TOP)
+	cp $(TOP_DIR)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(TOP_VIEWS) $(HANDOFF_DIR)
+	cp $(TOP_DIR)/6_final.v $(HANDOFF_DIR)/$(TOP).v
+	cp $(TOP_DIR)/6_final.spef $(HANDOFF_DIR)/$(TOP).spef
+	cp flow/$(TOP)/*.sdc $(HANDOFF_DIR)/flow/$(TOP)
+	ls -lR $(HANDOFF_DIR)
+
 partition: $(PARTITION)-final $(PARTITION)-abstract
 top: $(TOP)-groute
 
@@ -175,7 +198,7 @@ clean-flow:
 	rm -rf $(PARTITION_DIR) $(TOP_DIR)
 
 FORCE:
-.PHONY: partition top clean-flow FORCE
+.PHONY: partition top handoff clean-flow FORCE
 
 # model checking and the reference model, outside CI
 include model/model.mk
