@@ -588,7 +588,10 @@ Row i (0 to ``rows``) is read from byte address ``src_addr + i * src_stride`` (m
 A transfer descriptor is checked when the engine takes it from the queue. If ``src_addr``
 or ``src_stride`` is not a multiple of 32, or ``dst_word`` or ``dst_stride`` is odd, it is
 rejected: nothing is read or written, ``STATUS.desc_error`` is set and the engine goes on with
-the next entry. A queue slot is freed when the engine takes its descriptor.
+the next entry. An entry keeps its queue slot until the engine has started it. A transfer frees
+its slot when its first burst is issued or when it is rejected, and a swap marker frees its slot
+at the flip. An entry that the engine has taken but not started therefore still counts as a used
+slot.
 
 As an example, a tile of 16 rows of 16 words from an image with rows 1024 bytes apart, placed at
 the start of the idle half with W = 4, is ``DESC_SRC`` = base address, ``DESC_STRIDE`` = 1024,
@@ -615,8 +618,11 @@ as 32 beats from 0x1000_0C00 and 32 beats from 0x1000_1000.
 An error response is a beat with ``axi_rresp[1]`` = 1 (SLVERR or DECERR). EXOKAY is treated as
 OKAY. A burst with any error beat writes nothing. After an error beat the engine issues no new
 burst, takes every beat of its outstanding bursts, drains the bursts that had no error, then
-stops and sets ``STATUS.axi_error``. The rest of the current descriptor is abandoned and the
-queue is kept. Clearing ``axi_error`` resumes the engine with the next queue entry.
+stops and sets ``STATUS.axi_error``. The rest of the descriptor whose burst met the error is
+abandoned. If the engine has already issued a burst of the next descriptor, the rest of that
+descriptor is abandoned as well. An entry that the engine has taken but not started (no burst
+issued, or a swap marker not yet carried out) is kept, and is carried out first when
+``axi_error`` is cleared. The entries behind it stay in the queue.
 
 Swap
 ----

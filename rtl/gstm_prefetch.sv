@@ -355,11 +355,16 @@ module gstm_prefetch
 
   // engine control
   logic take;
+  logic reject;
   logic flip;
+  logic started;
 
   assign take = (state == IDLE) && !queue_empty && !axi_error && !error_pending;
   assign fetch = take;
-  assign pop = (state == DECIDE) && !error_pending;
+  assign reject = (state == DECIDE) && !error_pending && !kind && misaligned;
+  // an entry leaves the queue only when it starts (first burst, flip or rejection), so one that
+  // an error stops before then is fetched again once axi_error is cleared
+  assign pop = reject || (raise && !started) || flip;
   // a beat with an error response blocks a new burst in the cycle before error_pending is set
   assign raise = (state == ISSUE) && !error_pending && !(beat_valid && beat_error) && !buffer_busy[next_buffer];
   assign flip = (state == SWAP_DRAIN) && !error_pending && !(|buffer_busy) && !wr_valid && own_idle;
@@ -373,6 +378,7 @@ module gstm_prefetch
       desc_error <= 1'b0;
       axi_error <= 1'b0;
       busy <= 1'b0;
+      started <= 1'b0;
     end
     else begin
       case (state)
@@ -456,7 +462,12 @@ module gstm_prefetch
       if (flip)
         active_half <= !active_half;
 
-      if (pop && !kind && misaligned)
+      if (take)
+        started <= 1'b0;
+      else if (raise)
+        started <= 1'b1;
+
+      if (reject)
         desc_error <= 1'b1;
       else if (clear_desc_error)
         desc_error <= 1'b0;

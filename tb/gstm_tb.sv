@@ -2687,6 +2687,87 @@ module gstm_tb;
     drain();
   endtask
 
+  // no burst while stopped, then the clear, after which the rest of the failing descriptor is no
+  // longer expected
+  task automatic clear_after_stop(int cycles);
+    int bursts_seen = axi_total_bursts;
+    wait_cycles(cycles);
+    if (axi_total_bursts != bursts_seen)
+      fail("the engine issued bursts while stopped by an error");
+    axi_error_at = -1;
+    axi_error_delivered = 1'b0;
+    abandon_descriptor();
+    write_register(STATUS_ADDRESS, 32'h0000_0008);
+  endtask
+
+  // An error beat in the second burst of a two-row descriptor A while the engine has taken the
+  // entry behind it and not started it: a swap marker, or a transfer B that waits for a free
+  // buffer with a transfer C behind it. The addresses are held back until every push has landed,
+  // so that both bursts of A are taken at once and the engine reaches the entry before A's beats.
+  int stop_serial = 0;
+
+  task automatic error_before_start(bit marker, bit last_beat);
+    logic [31:0] status;
+    longint start;
+    int bursts_seen;
+    int old_half = active_half;
+    int kept = marker ? 1 : 2;
+    int unsigned base = 32'h2000_0000 + 32'(stop_serial++) * 32'h0001_0000;
+    axi_latency = marker ? 60 : 80;
+    axi_interleave = 1'b0;
+    axi_gap_percent = 0;
+    axi_stall_percent = 0;
+    axi_exokay = 1'b0;
+    axi_error_partner = 1'b0;
+    axi_error_beat = last_beat ? 7 : 0;
+    axi_error_at = axi_burst_count + 1;
+    axi_block = 1'b1;
+    axi_credit = 0;
+    push_expect_okay(transfer(base, 32'h100, 2, 8, 1200, 16));
+    if (marker) begin
+      push_expect_okay(swap_marker());
+    end
+    else begin
+      push_expect_okay(transfer(base + 32'h2000, 32'h100, 2, 8, 1240, 16));
+      push_expect_okay(transfer(base + 32'h4000, 32'h100, 2, 8, 1280, 16));
+    end
+    bursts_seen = axi_total_bursts;
+    axi_block = 1'b0;
+    start = cycle;
+    while (!axi_error_delivered && cycle - start < 1000)
+      @(negedge clk);
+    if (axi_total_bursts != bursts_seen + 2)
+      fail($sformatf("%0d bursts issued before the error beat, expected the two of the failing descriptor",
+                     axi_total_bursts - bursts_seen));
+
+    // stopped: the entry not started still holds its slot
+    start = cycle;
+    do
+      read_register(STATUS_ADDRESS, status);
+    while (!status[3] && cycle - start < 2000);
+    if (!status[3])
+      fail("STATUS.axi_error not set after an error beat");
+    if (status[1] != 1'b1 || status[12:8] != 5'(16 - kept) || status[0] != 1'(old_half))
+      fail($sformatf("STATUS %h with an entry taken and not started, expected busy, %0d free slots and half %0d",
+                     status, 16 - kept, old_half));
+
+    // the kept entry runs first after the clear
+    clear_after_stop(100);
+    if (marker) begin
+      start = cycle;
+      do
+        read_register(STATUS_ADDRESS, status);
+      while (status[0] == 1'(old_half) && cycle - start < 2000);
+      if (status[0] == 1'(old_half))
+        fail("the active half did not flip after axi_error was cleared");
+    end
+    wait_idle();
+    if (!marker)
+      swap_halves();
+    read_back(1200, 112);
+    drain();
+  endtask
+
   task automatic run_prefetch();
     logic [31:0] status;
     longint start;
@@ -2813,19 +2894,16 @@ module gstm_tb;
     drain();
 
     // an error beat that arrives while the engine takes the next descriptor from the queue. The
-    // next descriptor runs whole or not at all, and the engine stops in every case.
+    // next descriptor runs whole, before the stop or after the clear, and the engine stops in
+    // every case.
     axi_error_beat = 0;
     axi_error_partner = 1'b0;
     for (int latency = 0; latency < rolled_count(12); latency++) begin
-      descriptor_t next;
       axi_block = 1'b1;
       axi_latency = latency;
       axi_error_at = axi_burst_count;
       push_expect_okay(transfer(32'h1D00_0000 + 32'(latency) * 32'h1000, 32'h20, 1, 1, 1400 + 4 * latency, 2));
-      next = transfer(32'h1E00_0000 + 32'(latency) * 32'h1000, 32'h20, 1, 1, 1402 + 4 * latency, 2);
-      next.maybe = 1'b1;
-      push_expect_okay(next);
-      forget_bursts(descriptor_serial - 1, 1'b1);
+      push_expect_okay(transfer(32'h1E00_0000 + 32'(latency) * 32'h1000, 32'h20, 1, 1, 1402 + 4 * latency, 2));
       start = cycle;
       while (!axi_arvalid && cycle - start < 1000)
         @(negedge clk);
@@ -2836,19 +2914,19 @@ module gstm_tb;
       while (!status[3] && cycle - start < 2000);
       if (!status[3])
         fail($sformatf("STATUS.axi_error not set after an error beat %0d cycles after its burst", latency));
-      bursts_seen = axi_total_bursts;
-      wait_cycles(40);
-      if (axi_total_bursts != bursts_seen)
-        fail("the engine issued bursts while stopped by an error");
-      axi_error_at = -1;
-      axi_error_delivered = 1'b0;
-      abandon_descriptor();
-      write_register(STATUS_ADDRESS, 32'h0000_0008);
+      clear_after_stop(40);
       wait_idle();
     end
     swap_halves();
     read_back(1400, 48);
     drain();
+
+    // a swap marker or a descriptor taken and not started when the error beat arrives, with the
+    // error on the first and on the last beat of the burst
+    error_before_start(1'b1, 1'b0);
+    error_before_start(1'b1, 1'b1);
+    error_before_start(1'b0, 1'b0);
+    error_before_start(1'b0, 1'b1);
   endtask
 
   // after a swap case: the first words of the tile, which a core write accepted after the flip
