@@ -99,3 +99,4 @@ cd8a54a,2026-12-24,gstm,groute,-436.7,-259474.2,-123.8,97,n/a,n/a,n/a
 9d0e187,2026-12-24,gstm,route-repair,-198.6,-21803.0,-28.2,n/a,n/a,n/a,n/a
 9d0e187,2026-12-24,gstm,route,-417.6,-147713.5,-7.6,n/a,59824,n/a,n/a
 9d0e187,2026-12-24,gstm,final,-326.4,-194996.9,-78.1,n/a,59824,89254,33
+e59aff1,2026-12-25,gstm_bank_group,final,-96.7,-3309.9,2.6,n/a,0,11158,62

@@ -66,7 +66,11 @@ timing as their reason, and so did the prefetch engine's address handshake: its 
 the wait for `axi_arready` one cycle after the burst is taken, so that `axi_arready` feeds only
 two registers, since with the 500 ps input budget its path through the state decode missed by
 58.3 ps at SS after the top's tree (early views) and by 145.2 ps on the global routes of run
-`f02b952`.
+`f02b952`. The prefetch engine's queue also changed after the freeze, to mend a bug (commit
+`e59aff1`): an entry now leaves the queue when it starts, so that one which an AXI error stops
+before its first burst or its flip is carried out after `axi_error` is cleared. The top has
+not been laid out with it on a routed database, so there was no database for an ECO, and the
+top is rebuilt instead.
 
 ## Targets and results
 
@@ -242,6 +246,7 @@ Liberty are written by `scripts/sensor_views.py` and committed in `views/`.
 | `make ci` | the test command: bench, coverage and mutants, the partition's flow through global placement with its planted faults, early sign-off of both levels, the floorplan, four-state and scan shift checks and their planted faults |
 | `make partition` | the partition to GDS and its views |
 | `make gstm-final` | the top to GDS, with the partition's views |
+| `make handoff` | the routed top's hand-off views in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of both modes |
 | `make BUILD=DIR VIEWS_FROM=4_cts gstm-groute` | the top on views of the partition's tree database, in a build folder of its own, for an early look at its placement and global route; those views time the partition's tree on the placement estimate, so its figures are not sign-off's |
 | `make signoff` | every level from a clean checkout to GDS, `signoff` on each, then the project's own checks; hours, not in CI |
 | `make flat-timing`, `make clock-report`, `make ir-split` | flat timing and clock arrival across both levels, and the IR split, on the `signoff` outputs |
