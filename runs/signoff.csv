@@ -22,11 +22,11 @@ gstm_bank_group,cell_area_um2,5479.7
 gstm_bank_group,core_area_um2,17925
 gstm_bank_group,die_area_um2,18367.5
 gstm_bank_group,excepted_endpoints,4
-gstm_bank_group,exceptions,3
+gstm_bank_group,exceptions,2
 gstm_bank_group,hold_slack_ns,0.002639
 gstm_bank_group,period_ns,0.909
 gstm_bank_group,power_mw,47.837
 gstm_bank_group,setup_slack_ns,-0.096705
 gstm_bank_group,synth_cells,23182
-gstm_bank_group,timed_endpoints,28278
+gstm_bank_group,timed_endpoints,34050
 gstm_bank_group,wire_length_um,464947

@@ -25,10 +25,12 @@ run at 80 to 100% of their capacity. The routed top of run `9d0e187` (one detail
 over most of the picture, is in
 `runs/gstm_final_layout.png`.
 
-The design is not signed off. The partition's latest whole `signoff` run (run `acb3128`, the
-figures of run `3ad6973` rebuilt a fourth time) reads OPEN: 24 checks pass, IR among them (0.33%
-against the partition's 0.5% share), and setup misses by 96.7 ps at SS on the bank macros' write
-data and the pair compare, while 4 pins at SS and 32 at FF exceed the slew limit by up to 18 ps.
+The design is not signed off. The partition's latest whole `signoff` run (run `e59aff1`, the
+figures of run `3ad6973` rebuilt a sixth time, with `scan_en` now timed in shift) reads OPEN: 25
+checks pass, IR among them (0.33% against the partition's 0.5% share), and setup misses by
+96.7 ps at SS on the bank macros' write data and the pair compare, while 4 pins at SS and 32 at
+FF exceed the slew limit by up to 18 ps. Shift passes at every corner, with `scan_en` at +4.6 ps
+of hold at TT.
 
 The top's latest sign-off is that of run `43f2578`, in the earlier outline, on a detailed route
 that kept 329,407 markers: setup -91.8 ps at SS, hold -18.4 ps at FF, 28 of 31 DRC rule items
@@ -85,7 +87,7 @@ top is rebuilt instead.
 | grant path (partition output) | at the pin by 600 ps | 590.7 ps routed and extracted; at the top, -114.3 ps at SS into the prefetch drain's write gate in the final stage; -28.6 ps at SS into a request transport's far set valid on the routed partition's views (final stage, SS alone) | `542295d`; `0d0d6fa`; `43f2578` |
 | `throttle` | 450 ps output budget | +240.3 ps at SS, routed and extracted (final stage); +346.3 ps on the routed partition's views (final stage, SS alone) | `0d0d6fa`; `43f2578` |
 | fabric clock | 400 MHz, asynchronous, 75 ps | `hclk` paths +775.5 ps setup at SS and +2.4 ps hold at FF in func (sign-off's path reports); the fabric scan chain's ports are budgeted against `hclk`, and sign-off's constrained and exceptions checks pass on the routed top | `0d0d6fa`; `a6792e5` |
-| scan shift | 100 MHz, full scan and clock gating | 20 chains shift in simulation at both levels; partition shift hold +2.6 ps at FF (sign-off) | `1a1d6ce`; `3ad6973` |
+| scan shift | 100 MHz, full scan and clock gating | 20 chains shift in simulation at both levels; partition shift hold +2.6 ps at FF (sign-off); `scan_en` timed in shift from its port since `5a2ac45`: partition +8,525.6 ps setup at SS and +5.2 ps hold at FF, routed and extracted (scratch session), and sign-off's shift slack passes | `1a1d6ce`; `3ad6973`; `e59aff1` |
 | port delays | core 320 ps, AXI 500 ps, `throttle` 450 ps, AHB 1.1 ns | in the SDC of both modes; held by `signoff --early` in CI | CI |
 | port skew | within 5% of the period (45.45 ps) of the mean | top 108.2 ps at SS, 188 of 3,758 port registers over (sign-off); the clock report puts the top's registers 106.0 ps off their mean at SS and 64.9 ps at FF; on the routed partition's views 101.2 ps at SS (775 of 3,758), 69.9 ps at TT and 51.6 ps at FF (sign-off) | `0d0d6fa`; `43f2578` |
 | SLVT share | at most 25% of cells | partition 12.2%, top level 7.0%, 10.8% with the four partitions, routed | `0d0d6fa` |
