@@ -78,11 +78,11 @@ signoff-script-faults:
 .PHONY: flat-timing clock-report ir-split check-floorplan-final-gstm_bank_group \
   check-floorplan-final-gstm check-floorplan-final signoff-script-faults
 
-# Every level from its sources to GDS, signoff on the partition and then the top, then the
-# project's checks. Each step runs whatever failed before it, and the target fails at the end
-# if any step did, so one run lists all of the next work.
+# Every level from its sources to GDS and the hand-off views, signoff on the partition and then
+# the top, then the project's checks. Each step runs whatever failed before it, and the target
+# fails at the end if any step did, so one run lists all of the next work.
 SIGNOFF_STEPS := \
-  $(PARTITION)-final $(PARTITION)-abstract $(TOP)-final \
+  $(PARTITION)-final $(PARTITION)-abstract $(TOP)-final handoff \
   signoff-$(PARTITION) signoff-$(TOP) \
   flat-timing clock-report ir-split \
   check-floorplan check-floorplan-final \
