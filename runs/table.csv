@@ -100,3 +100,8 @@ cd8a54a,2026-12-24,gstm,groute,-436.7,-259474.2,-123.8,97,n/a,n/a,n/a
 9d0e187,2026-12-24,gstm,route,-417.6,-147713.5,-7.6,n/a,59824,n/a,n/a
 9d0e187,2026-12-24,gstm,final,-326.4,-194996.9,-78.1,n/a,59824,89254,33
 e59aff1,2026-12-25,gstm_bank_group,final,-96.7,-3309.9,2.6,n/a,0,11158,62
+e59aff1,2026-12-25,gstm,place,-111.2,-221.6,n/a,n/a,n/a,85544,31
+e59aff1,2026-12-25,gstm,cts,-92.4,-1255.3,-139.5,n/a,n/a,87675,32
+e59aff1,2026-12-25,gstm,groute,-371.7,-235390.3,-112.0,36,n/a,n/a,n/a
+e59aff1,2026-12-25,gstm,route-repair,-290.6,-21277.2,-7.3,n/a,n/a,n/a,n/a
+e59aff1,2026-12-25,gstm,route-pass1,-284.8,-92116.6,-41.1,1767,50873,n/a,n/a

@@ -17,7 +17,7 @@ the ends, with M5 on top.
 
 ![placed top](runs/gstm_layout.png)
 
-The top on its first global routes (run `cd8a54a`), 1,288.8 x 214.8 um, drawn as macros over
+The top on its first global routes (run `e59aff1`), 1,288.8 x 214.8 um, drawn as macros over
 placement density: the west region with the ping-pong buffers, the four partitions with their
 channels, the sensor slot at the midpoint, and the bands of 59.4 um along the north and south
 edges. Its congestion map is `runs/gstm_congestion.png`, where the bands beside the partitions
@@ -59,6 +59,16 @@ final database (its clocks item was stopped after 40 minutes) read setup -326.4 
 -201.4 ns), hold -35.4 ps at SS and -28.5 ps at FF in func and -60.4 ps in shift, and 3,252 pins
 over the slew limit at SS. The top on the new outline has no whole sign-off yet.
 
+Rebuilt from commit `e59aff1`, with the prefetch queue's mend and `scan_en` timed in shift, the
+top reads -111.2 ps at placement (the AXI read ready behind the west reset stage, not traced),
+-92.4 ps after its tree, -371.7 ps with 36 overflow on its first global route, -290.6 ps after
+the route stage's repairs and -284.8 ps on its fresh global route, whose first detailed pass
+left 50,873 markers. The stage was stopped in its second pass, so that run has no routed
+database, no abstract of the top and no sign-off (run record "The scan enable timed in shift,
+the prefetch queue's error mend and the top's abstract"). On its tree database `scan_en` has
++3,117.9 ps of setup at SS into P3's pin and misses hold by 63.7 ps at SS and 117.3 ps at FF into
+the prefetch engine's beat registers, ahead of the route stage's hold repair, which frees it.
+
 An ECO stage for routed databases exists. On the partition it buffered the outputs and mended
 hold but lost 210 ps of setup, so it is not yet part of the flow.
 
@@ -78,9 +88,9 @@ top is rebuilt instead.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, placed | 909 ps, 27 ps setup uncertainty, 5% OCV | partition +36.1 ps; top +62.3 ps with the transport registers, +18.2 ps in the taller outline, +20.7 ps on the views of the rebuilt partition, -8.1 ps with the far sets moved (AXI outputs), +61.6 ps with the prefetch handshake and the reset stages | `7dbc28b`; `bc19612`; `77ac0fe`; `5528bba`; `8c4ff3a`; `cd8a54a` |
-| core clock at SS, after the clock tree | the same | partition +7.5 ps; top -163.9 ps with the transport registers, -137.9 ps with the gate copies (a prefetch writer's gate copy's enable from P0; TNS -1.5 ns), -161.3 ps on the views of the rebuilt partition (TNS -2.0 ns), -75.5 ps with the far sets moved (TNS -0.84 ns; the AXI read data into the prefetch beat registers, clocked 121 ps before the input budget's reference); on views of the partition's tree database -45.5 ps with both corners in one session and -44.4 ps with SS alone (the grant path into a transport gate's enable); -75.5 ps again on the routed partition's views (both corners) and -112.6 ps with SS alone; -94.1 ps with the prefetch handshake and the reset stages (TNS -1.5 ns, both corners in one session) and -103.8 ps with SS alone (TNS -2.7 ns; the AXI read data into the beat registers) | `7dbc28b`; `bc19612`; `77ac0fe`; `5528bba`; `8c4ff3a`; `73860d7`; `cd8a54a` |
-| core clock at SS, global routes | the same | partition -68.9 ps after setup and hold repair there; top -291.6 ps with the transport registers on routes that keep 48,028 overflow, -344.0 ps after ten rounds of overflow repair and the repair's incremental route, and -48.0 ps on the repaired netlist routed afresh (scratch session); -280.5 ps on the fresh routes with the views of the rebuilt partition (TNS -22.7 ns); -253.0 ps with the far sets moved, on views of the partition's tree database after three rounds of repair on the fresh routes (TNS -15.3 ns, both corners in one session); -208.2 ps on the routed partition's views (TNS -11.2 ns), and -74.2 ps (TNS -0.32 ns, 4 slew misses) after the route stage's slew and setup repair on the global routes' own parasitics; in the outline with bands of 59.4 um, -392.6 ps after the global route stage's rounds on the placement estimate and -197.3 ps after the route stage's repair, and -145.2 ps (TNS -7.2 ns) with slew and setup repair on a first global route's own parasitics (scratch session on the same tree); with the prefetch handshake and the reset stages, -436.7 ps on the first route (97 overflow) and -198.6 ps (TNS -21.8 ns, 232 slew misses) after the route stage's three rounds of repair and its hold repair | `3ad6973`; `5e09d96`; `77ac0fe`; `5528bba`; `73860d7`; `43f2578`; `f02b952`; `cd8a54a`; `9d0e187` |
+| core clock at SS, placed | 909 ps, 27 ps setup uncertainty, 5% OCV | partition +36.1 ps; top +62.3 ps with the transport registers, +18.2 ps in the taller outline, +20.7 ps on the views of the rebuilt partition, -8.1 ps with the far sets moved (AXI outputs), +61.6 ps with the prefetch handshake and the reset stages, -111.2 ps with the prefetch queue's mend (the AXI read ready) | `7dbc28b`; `bc19612`; `77ac0fe`; `5528bba`; `8c4ff3a`; `cd8a54a`; `e59aff1` |
+| core clock at SS, after the clock tree | the same | partition +7.5 ps; top -163.9 ps with the transport registers, -137.9 ps with the gate copies (a prefetch writer's gate copy's enable from P0; TNS -1.5 ns), -161.3 ps on the views of the rebuilt partition (TNS -2.0 ns), -75.5 ps with the far sets moved (TNS -0.84 ns; the AXI read data into the prefetch beat registers, clocked 121 ps before the input budget's reference); on views of the partition's tree database -45.5 ps with both corners in one session and -44.4 ps with SS alone (the grant path into a transport gate's enable); -75.5 ps again on the routed partition's views (both corners) and -112.6 ps with SS alone; -94.1 ps with the prefetch handshake and the reset stages (TNS -1.5 ns, both corners in one session) and -103.8 ps with SS alone (TNS -2.7 ns; the AXI read data into the beat registers); -92.4 ps with the prefetch queue's mend (TNS -1.3 ns, both corners in one session) | `7dbc28b`; `bc19612`; `77ac0fe`; `5528bba`; `8c4ff3a`; `73860d7`; `cd8a54a`; `e59aff1` |
+| core clock at SS, global routes | the same | partition -68.9 ps after setup and hold repair there; top -291.6 ps with the transport registers on routes that keep 48,028 overflow, -344.0 ps after ten rounds of overflow repair and the repair's incremental route, and -48.0 ps on the repaired netlist routed afresh (scratch session); -280.5 ps on the fresh routes with the views of the rebuilt partition (TNS -22.7 ns); -253.0 ps with the far sets moved, on views of the partition's tree database after three rounds of repair on the fresh routes (TNS -15.3 ns, both corners in one session); -208.2 ps on the routed partition's views (TNS -11.2 ns), and -74.2 ps (TNS -0.32 ns, 4 slew misses) after the route stage's slew and setup repair on the global routes' own parasitics; in the outline with bands of 59.4 um, -392.6 ps after the global route stage's rounds on the placement estimate and -197.3 ps after the route stage's repair, and -145.2 ps (TNS -7.2 ns) with slew and setup repair on a first global route's own parasitics (scratch session on the same tree); with the prefetch handshake and the reset stages, -436.7 ps on the first route (97 overflow) and -198.6 ps (TNS -21.8 ns, 232 slew misses) after the route stage's three rounds of repair and its hold repair; with the prefetch queue's mend, -371.7 ps on the first route (36 overflow), -290.6 ps after the route stage's repairs and -284.8 ps on its fresh route | `3ad6973`; `5e09d96`; `77ac0fe`; `5528bba`; `73860d7`; `43f2578`; `f02b952`; `cd8a54a`; `9d0e187`; `e59aff1` |
 | core clock at SS, routed and extracted | the same | partition -96.7 ps (sign-off, 248 of 12,062 endpoints), outputs +10.9 ps; top -751.9 ps (sign-off, 3,610 of 22,211 endpoints) with 55,621 markers left; -91.8 ps (sign-off, 408 of 31,581 endpoints, TNS -9.9 ns) on the routed partition's views with 329,407 markers left; in the outline with bands of 59.4 um, -326.4 ps in the final stage (not sign-off; TNS -195.0 ns) with 59,824 markers left | `3ad6973`; `0d0d6fa`; `43f2578`; `9d0e187` |
 | hold, routed and extracted | 8 ps uncertainty | partition +2.6 ps at FF and +5.6 ps at SS in both modes (sign-off); top -101.2 ps at SS and -73.5 ps at FF from the sensor's trip registers to its trip pins, -86.8 ps at SS on scan inputs in shift (sign-off); on the routed partition's views -8.4 ps at SS and -18.4 ps at FF in func on core port 4's entry registers and a scan link, -31.7 ps at SS in shift (sign-off) | `3ad6973`; `0d0d6fa`; `43f2578` |
 | flat timing across both levels | every mode and corner | func setup -621.5 ps and hold -100.1 ps at SS, -260.0 and -73.3 ps at FF; shift setup +454.8 ps, hold -132.8 ps at SS on input ports (`scripts/flat_timing.tcl` on the sign-off outputs); on the routed partition's views func setup -172.5 ps at SS and +111.2 ps at FF, hold -93.6 ps at SS and -69.1 ps at FF from the partitions' response registers into the response transports, with the port budgets counted from the top's own registers as in sign-off | `0d0d6fa`; `43f2578` |
@@ -196,6 +206,13 @@ Open, with its figure in `signoff/pending` where `signoff` or a project script m
   and M3 left 4,321 overflow on the first global route (scratch session), so the bands have no
   horizontal capacity to spare (run record "Top on the routed partition's views: detailed route,
   final stage and sign-off").
+- The top has no abstract or Liberty view yet. The abstract stage (`make gstm-abstract`, LEF
+  and Liberty at SS, TT and FF, one session a corner) and `make handoff` exist since `d0a0d88`,
+  but no routed top of a later commit exists, and the script has run only at SS on scratch
+  copies of a placed top and of the tree database of run `e59aff1`.
+- `scan_en` is timed in shift at both levels. The routed partition meets it (sign-off's shift
+  items pass), but the top's figures come from its tree database alone, where hold misses by
+  117.3 ps at FF into the prefetch engine's beat registers before the route stage's hold repair.
 - The grid and bump fixes for the descriptor queue and `VDD_SENSE`, the repair of `scan_mode`'s
   net and the merge of the sample clock mux's clone have run up to the tree or the global route
   but not to sign-off, so the IR, electrical and flat timing rows from `0d0d6fa` stand.
