@@ -249,7 +249,10 @@ Open, with its figure in `signoff/pending` where `signoff` or a project script m
   not part of the project. In the second draw, mutant 16 inverts the sensor's scan clock, which
   reaches no port. Control mutant 93 of the top's draw drops the reset of a request transport
   set's valid bit, which no bench can see: every internal reset lasts two edges, and at the second
-  the set loads a cleared valid.
+  the set loads a cleared valid. Two more survive with no better test yet, both before and after
+  the prefetch queue's mend (commit `e59aff1`): mutant 26 of the second draw holds bit 4 of a
+  bank arbiter's read winner at 0 in its read mask (P3, column 1, bank 2), and mutant 14 of the
+  third draw inverts the clock of the first stage of the alive flag's synchronizer.
 - The partition's scan chains are uneven (1,202 to 1,667 flops), and the top's own are 3,390
   flops on each of its three core-domain chains and 145 on the fabric chain (run `8c4ff3a`).
 
