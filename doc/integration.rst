@@ -100,6 +100,11 @@ The budgets are external delays, against the clock of the port.
 Every input is driven by ``BUFx4_ASAP7_75t_L``. The uncertainty of ``clk`` is 27 ps for setup
 and 8 ps for hold, that of ``hclk`` 75 ps. In ``shift`` every clock runs at 10 ns.
 
+``make handoff`` writes the routed subsystem's views to ``build/handoff``: GDS with the partitions
+merged, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and the constraints of both modes.
+The Liberty views are written one corner per session, with no driving cell on any input, so that
+no arc carries the buffer above, and each input's setup constraint is a table over its slew.
+
 
 Partition abstract
 ==================

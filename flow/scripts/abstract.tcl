@@ -9,6 +9,13 @@ set ::timing_view 1
 if {$::env(ABSTRACT_SOURCE) ne "3_place"} {
   set ::clock_tree_built 1
 }
+# The views count no input driver into their arcs. A driving cell in the constraints would add
+# its delay to every input arc and set the input slew, so that the view's slew tables, written
+# at two set_input_transition values, would be equal: the top's budgets set one, and a scratch
+# session on the tree database of run e59aff1 read 34.9 ps of driver delay and 43.5 ps of slew
+# on ahb_haddr[2] at SS whatever transition was set. The command is therefore a no-op here.
+rename set_driving_cell ::sdc_set_driving_cell
+proc set_driving_cell {args} {}
 read_constraints func
 # the scan enable is left free, so that the view carries its setup and hold arcs and the top's
 # shift mode times it into the partition's pins; the functional mode at the top holds it at 0
