@@ -96,6 +96,12 @@ The budgets are external delays, against the clock of the port.
      - 1,100
      - 1,100
      - 10 fF load
+   * - ``scan_en``
+     - ``clk``
+     - 1,000
+     -
+     - timed in ``shift`` against the 10 ns clock, so that its trees across the strip and inside
+       the partitions have the rest of the period; held at 0 in ``func``
 
 Every input is driven by ``BUFx4_ASAP7_75t_L``. The uncertainty of ``clk`` is 27 ps for setup
 and 8 ps for hold, that of ``hclk`` 75 ps. In ``shift`` every clock runs at 10 ns.

@@ -105,3 +105,4 @@ e59aff1,2026-12-25,gstm,cts,-92.4,-1255.3,-139.5,n/a,n/a,87675,32
 e59aff1,2026-12-25,gstm,groute,-371.7,-235390.3,-112.0,36,n/a,n/a,n/a
 e59aff1,2026-12-25,gstm,route-repair,-290.6,-21277.2,-7.3,n/a,n/a,n/a,n/a
 e59aff1,2026-12-25,gstm,route-pass1,-284.8,-92116.6,-41.1,1767,50873,n/a,n/a
+e59aff1,2026-12-25,gstm,final,-328.6,-159652.9,-56.7,n/a,50873,89203,33
