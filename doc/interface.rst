@@ -591,7 +591,9 @@ rejected: nothing is read or written, ``STATUS.desc_error`` is set and the engin
 the next entry. An entry keeps its queue slot until the engine has started it. A transfer frees
 its slot when its first burst is issued or when it is rejected, and a swap marker frees its slot
 at the flip. An entry that the engine has taken but not started therefore still counts as a used
-slot.
+slot. A transfer that an AXI error of an earlier descriptor stops after its first burst has freed
+its slot, and the engine holds it with ``STATUS.busy`` at 1 until it completes after the clear
+(see AXI behaviour).
 
 As an example, a tile of 16 rows of 16 words from an image with rows 1024 bytes apart, placed at
 the start of the idle half with W = 4, is ``DESC_SRC`` = base address, ``DESC_STRIDE`` = 1024,
@@ -619,10 +621,11 @@ An error response is a beat with ``axi_rresp[1]`` = 1 (SLVERR or DECERR). EXOKAY
 OKAY. A burst with any error beat writes nothing. After an error beat the engine issues no new
 burst, takes every beat of its outstanding bursts, drains the bursts that had no error, then
 stops and sets ``STATUS.axi_error``. The rest of the descriptor whose burst met the error is
-abandoned. If the engine has already issued a burst of the next descriptor, the rest of that
-descriptor is abandoned as well. An entry that the engine has taken but not started (no burst
-issued, or a swap marker not yet carried out) is kept, and is carried out first when
-``axi_error`` is cleared. The entries behind it stay in the queue.
+abandoned. A descriptor that the engine has started behind it met no error and is completed after
+the clear, from its next burst. If a burst of that descriptor met an error too, its rest is
+abandoned as well. An entry that the engine has taken but not started (no burst issued, or a swap
+marker not yet carried out) is kept, and is carried out first when ``axi_error`` is cleared. The
+entries behind it stay in the queue.
 
 Swap
 ----
@@ -891,7 +894,10 @@ Meeting cases
    * - Push or swap into a full queue
      - ERROR, nothing queued.
    * - AXI error with two bursts outstanding
-     - All beats taken, the error-free burst drains, the engine stops with ``axi_error`` set.
+     - All beats taken, the error-free burst drains, the engine stops with ``axi_error`` set. The
+       rest of the descriptor whose burst met the error is lost. When the other burst belongs to
+       the descriptor behind it and met no error, that descriptor's remaining bursts are issued
+       after the clear, before the next queue entry.
    * - ``rst_n`` alone in mid-traffic
      - As in Core reset. The fabric domain keeps running, staging registers keep their values.
    * - ``rst_n`` with reads outstanding

@@ -62,7 +62,8 @@ module gstm_prefetch
     SWAP_DRAIN,
     SWAP_SETTLE,
     SWAP_WAIT,
-    ERROR_WAIT
+    ERROR_WAIT,
+    HELD
   } state_t;
 
   state_t state;
@@ -149,6 +150,8 @@ module gstm_prefetch
   logic [1:0]               buffer_busy;
   logic [1:0]               buffer_full;
   logic [1:0]               buffer_bad;
+  logic [1:0]               buffer_current;
+  logic                     take;
   logic [1:0]               fill_write;
   logic [1:0]               release_buffer;
   logic [BEATS_BITS-1:0]    fill_beat [2];
@@ -176,11 +179,19 @@ module gstm_prefetch
         buffer_busy[b] <= 1'b0;
         buffer_full[b] <= 1'b0;
         buffer_bad[b] <= 1'b0;
+        buffer_current[b] <= 1'b0;
         fill_beat[b] <= '0;
       end
       else begin
         if (raise && (next_buffer == 1'(b)))
           buffer_busy[b] <= 1'b1;
+
+        // burst of the descriptor in work
+        if (take)
+          buffer_current[b] <= 1'b0;
+        else if (raise && (next_buffer == 1'(b)))
+          buffer_current[b] <= 1'b1;
+
         if (fill_write[b]) begin
           if (beat_last) begin
             fill_beat[b] <= '0;
@@ -354,10 +365,12 @@ module gstm_prefetch
   end
 
   // engine control
-  logic take;
   logic reject;
   logic flip;
   logic started;
+  logic own_error;
+  logic resume_valid;
+  logic resume_issue;
 
   assign take = (state == IDLE) && !queue_empty && !axi_error && !error_pending;
   assign fetch = take;
@@ -379,12 +392,17 @@ module gstm_prefetch
       axi_error <= 1'b0;
       busy <= 1'b0;
       started <= 1'b0;
+      own_error <= 1'b0;
+      resume_valid <= 1'b0;
+      resume_issue <= 1'b0;
     end
     else begin
       case (state)
         IDLE: begin
-          if (error_pending)
+          if (error_pending) begin
             state <= ERROR_WAIT;
+            resume_valid <= 1'b0;
+          end
           else if (take)
             state <= FETCH;
         end
@@ -393,8 +411,10 @@ module gstm_prefetch
             state <= DECIDE;
         end
         DECIDE: begin
-          if (error_pending)
+          if (error_pending) begin
             state <= ERROR_WAIT;
+            resume_valid <= 1'b0;
+          end
           else if (kind)
             state <= SWAP_DRAIN;
           else if (misaligned)
@@ -402,15 +422,23 @@ module gstm_prefetch
           else
             state <= ROW_PREP;
         end
+        // a descriptor stopped here after its first burst is resumed at the same state after the
+        // clear, unless one of its own bursts met the error
         ROW_PREP: begin
-          if (error_pending)
+          if (error_pending) begin
             state <= ERROR_WAIT;
+            resume_valid <= started;
+            resume_issue <= 1'b0;
+          end
           else
             state <= ISSUE;
         end
         ISSUE: begin
-          if (error_pending)
+          if (error_pending) begin
             state <= ERROR_WAIT;
+            resume_valid <= started;
+            resume_issue <= 1'b1;
+          end
           else if (raise)
             state <= WAIT_AR;
         end
@@ -421,10 +449,9 @@ module gstm_prefetch
           if (!address_valid)
             state <= ADVANCE;
         end
+        // an error is acted on in the next state, where the piece and row registers have moved on
         ADVANCE: begin
-          if (error_pending)
-            state <= ERROR_WAIT;
-          else if (split_pending)
+          if (split_pending)
             state <= ISSUE;
           else if (rows_left != '0)
             state <= ROW_PREP;
@@ -432,8 +459,10 @@ module gstm_prefetch
             state <= IDLE;
         end
         SWAP_DRAIN: begin
-          if (error_pending)
+          if (error_pending) begin
             state <= ERROR_WAIT;
+            resume_valid <= 1'b0;
+          end
           else if (flip)
             state <= SWAP_SETTLE;
         end
@@ -445,10 +474,14 @@ module gstm_prefetch
           if (!pending_seen[!active_half])
             state <= IDLE;
         end
+        HELD: begin
+          if (!axi_error)
+            state <= resume_issue ? ISSUE : ROW_PREP;
+        end
         // error wait, also taken by the unused codes
         default: begin
           if (!(|buffer_busy))
-            state <= IDLE;
+            state <= (resume_valid && !own_error) ? HELD : IDLE;
         end
       endcase
 
@@ -466,6 +499,11 @@ module gstm_prefetch
         started <= 1'b0;
       else if (raise)
         started <= 1'b1;
+
+      if (take)
+        own_error <= 1'b0;
+      else if (beat_error && |(fill_write & buffer_current))
+        own_error <= 1'b1;
 
       if (reject)
         desc_error <= 1'b1;

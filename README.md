@@ -238,11 +238,6 @@ Open, with its figure in `signoff/pending` where `signoff` or a project script m
   the detailed route and 4 for the final stage and views; its sign-off was not run again.
 - The four-state simulation cannot see an unknown that reaches an output only through an `if`
   condition, because Icarus takes the else branch of an unknown condition.
-- An AXI error beat of one descriptor also cuts short the next descriptor when that one has
-  already issued a burst: the burst drains and its other rows are abandoned, as the interface
-  specification now states (Prefetch engine, AXI behaviour), although that descriptor met no
-  error. No bench case covers it. An entry that the error stops before its first burst or its
-  flip is kept and carried out after the clear (commit `e59aff1`, bench run `prefetch`).
 - Two of the bench's core resets hold `rst_n` for 8 edges of `clk` (about 7.6 ns), which can span
   three edges of `ahb_hclk` where the interface specification now asks for 4 (Resets, Core
   reset), so those cases can apply a reset shorter than the specified minimum. They pass.
