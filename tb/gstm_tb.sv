@@ -105,6 +105,7 @@ module gstm_tb;
     int sent;
     longint accept_cycle;
     longint ready_cycle;
+    int descriptor;
     int error_beat;
     bit wait_partner;
     bit failed;
@@ -369,6 +370,7 @@ module gstm_tb;
   burst_t bursts [$];
   int burst_serial = 0;
   int axi_latency = 2;
+  int axi_latencies [$];
   int axi_gap_percent = 0;
   int axi_stall_percent = 0;
   bit axi_hold = 1'b0;
@@ -377,6 +379,7 @@ module gstm_tb;
   bit axi_interleave = 1'b0;
   bit axi_exokay = 1'b0;
   int axi_error_at = -1;
+  int axi_second_error_at = -1;
   int axi_error_beat = 0;
   bit axi_error_partner = 1'b1;
   int axi_burst_count = 0;
@@ -394,7 +397,8 @@ module gstm_tb;
   int axi_total_bursts = 0;
   expected_burst_t expected_bursts [$];
   int descriptor_serial = 0;
-  int last_burst_descriptor = -1;
+  bit failed_descriptors [int];
+  int unsigned burst_addresses [$];
   int withdraw_percent = 0;
   bit fetch_good [int unsigned];
   bit fetch_bad [int unsigned];
@@ -728,6 +732,7 @@ module gstm_tb;
         forget_descriptor(queued[i]);
     queued.delete();
     expected_bursts.delete();
+    failed_descriptors.delete();
     fetch_good.delete();
     fetch_bad.delete();
     fetch_count.delete();
@@ -1300,6 +1305,7 @@ module gstm_tb;
       while (expected_bursts.size() > 0 && expected_bursts[0].descriptor == skipped)
         void'(expected_bursts.pop_front());
     end
+    burst.descriptor = -1;
     if (expected_bursts.size() == 0) begin
       fail($sformatf("burst from %h with no descriptor queued", axi_araddr));
     end
@@ -1309,7 +1315,7 @@ module gstm_tb;
                        expected_bursts[0].address, expected_bursts[0].beats));
       for (int i = 1; i < expected_bursts.size() && expected_bursts[i].descriptor == expected_bursts[0].descriptor; i++)
         expected_bursts[i].optional = 1'b0;
-      last_burst_descriptor = expected_bursts[0].descriptor;
+      burst.descriptor = expected_bursts[0].descriptor;
       void'(expected_bursts.pop_front());
     end
     axi_expected_id = ~axi_arid;
@@ -1321,12 +1327,13 @@ module gstm_tb;
     burst.beats = beats;
     burst.sent = 0;
     burst.accept_cycle = cycle;
-    burst.ready_cycle = cycle + axi_latency;
-    burst.error_beat = axi_burst_count == axi_error_at ? axi_error_beat : -1;
+    burst.ready_cycle = cycle + (axi_latencies.size() > 0 ? axi_latencies.pop_front() : axi_latency);
+    burst.error_beat = axi_burst_count == axi_error_at || axi_burst_count == axi_second_error_at ? axi_error_beat : -1;
     burst.wait_partner = axi_burst_count == axi_error_at && axi_error_partner;
     burst.failed = 1'b0;
     axi_burst_count++;
     axi_total_bursts++;
+    burst_addresses.push_back(axi_araddr);
     bursts.push_back(burst);
   endfunction
 
@@ -1340,6 +1347,7 @@ module gstm_tb;
     address = bursts[position].address + 32'(32 * bursts[position].sent);
     if (bursts[position].sent == bursts[position].error_beat) begin
       bursts[position].failed = 1'b1;
+      failed_descriptors[bursts[position].descriptor] = 1'b1;
       if (!axi_error_delivered)
         axi_error_cycle = cycle;
       axi_error_delivered = 1'b1;
@@ -1368,6 +1376,7 @@ module gstm_tb;
       if (reset_settled() && (axi_arvalid || axi_rready))
         fail($sformatf("axi_arvalid %b axi_rready %b during rst_n", axi_arvalid, axi_rready));
       bursts.delete();
+      axi_latencies.delete();
       beat_showing = 1'b0;
       address_waiting = 1'b0;
       axi_burst_count = 0;
@@ -1682,10 +1691,13 @@ module gstm_tb;
     end
   endfunction
 
-  // after an error the rest of the current descriptor is abandoned
-  function automatic void abandon_descriptor();
-    while (expected_bursts.size() > 0 && expected_bursts[0].descriptor == last_burst_descriptor)
-      void'(expected_bursts.pop_front());
+  // after an error the rest of each descriptor that met an error response is abandoned. A
+  // descriptor started behind it without an error keeps its later bursts.
+  function automatic void abandon_failed();
+    for (int i = expected_bursts.size() - 1; i >= 0; i--)
+      if (failed_descriptors.exists(expected_bursts[i].descriptor))
+        expected_bursts.delete(i);
+    failed_descriptors.delete();
   endfunction
 
   task automatic do_idle(int limit);
@@ -2695,8 +2707,9 @@ module gstm_tb;
     if (axi_total_bursts != bursts_seen)
       fail("the engine issued bursts while stopped by an error");
     axi_error_at = -1;
+    axi_second_error_at = -1;
     axi_error_delivered = 1'b0;
-    abandon_descriptor();
+    abandon_failed();
     write_register(STATUS_ADDRESS, 32'h0000_0008);
   endtask
 
@@ -2766,6 +2779,187 @@ module gstm_tb;
       swap_halves();
     read_back(1200, 112);
     drain();
+  endtask
+
+  // model words of a whole tile from its descriptor alone, so that a row that the engine never
+  // read shows in the read back
+  function automatic void expect_tile(descriptor_t entry);
+    logic [255:0] beat;
+    int destination;
+    for (int row = 0; row < entry.rows; row++) begin
+      for (int j = 0; j < entry.beats; j++) begin
+        beat = source_beat(entry.source + 32'(row) * entry.source_stride + 32'(32 * j));
+        destination = (entry.destination + row * entry.destination_stride + 2 * j) % HALF_WORDS;
+        set_word(active_half, destination, beat[127:0]);
+        set_word(active_half, (destination + 1) % HALF_WORDS, beat[255:128]);
+      end
+    end
+  endfunction
+
+  // An error beat in the second burst of a two-row descriptor A after the engine has started the
+  // three-row descriptor B behind it. A's second burst returns 150 cycles after its address and
+  // B's first 40 cycles after its own, so B's first burst completes while A's is outstanding and
+  // B's second waits for A's buffer. Unless its own first burst also fails, B met no error, so the
+  // rest of it runs after the clear, ahead of the entries behind it: none, a descriptor C, or C
+  // and a swap marker. A split B stops before the second half of its first row, which starts at
+  // the 4 KB boundary.
+  task automatic error_behind_started(int entries_behind, bit last_beat, bit started_fails, bit split);
+    descriptor_t first;
+    descriptor_t started;
+    descriptor_t waiting;
+    logic [31:0] status;
+    logic [31:0] expected_status;
+    int unsigned expected_order [$];
+    longint start;
+    int bursts_seen;
+    int first_beats;
+    int old_half = active_half;
+    int unsigned base = 32'h2800_0000 + 32'(stop_serial++) * 32'h0001_0000;
+    first = transfer(base, 32'h100, 2, 8, 1320, 16);
+    started = transfer(base + (split ? 32'h2F80 : 32'h2000), 32'h100, 3, 8, 1352, 16);
+    first_beats = split ? 4 : 8;
+    waiting = transfer(base + 32'h4000, 32'h100, 2, 8, 1400, 16);
+    axi_latency = 2;
+    axi_latencies = '{0, 150, 40};
+    axi_interleave = 1'b1;
+    axi_gap_percent = 0;
+    axi_stall_percent = 0;
+    axi_exokay = 1'b0;
+    axi_block = 1'b0;
+    axi_error_partner = 1'b0;
+    axi_error_beat = last_beat ? 7 : 0;
+    axi_error_at = axi_burst_count + 1;
+    axi_second_error_at = started_fails ? axi_burst_count + 2 : -1;
+    bursts_seen = axi_total_bursts;
+    push_expect_okay(first);
+
+    // B and the entries behind it pushed while A's second burst is outstanding
+    fork
+      begin
+        push_expect_okay(started);
+        if (entries_behind > 0)
+          push_expect_okay(waiting);
+        if (entries_behind > 1)
+          push_expect_okay(swap_marker());
+      end
+      begin
+        start = cycle;
+        while (!axi_error_delivered && cycle - start < 1000)
+          @(negedge clk);
+        if (axi_total_bursts != bursts_seen + 3)
+          fail($sformatf("%0d bursts issued before the error beat, expected the two of A and the first of B",
+                         axi_total_bursts - bursts_seen));
+        if (!started_fails && !fetch_good.exists(started.source + 32'(32 * (first_beats - 1))))
+          fail("the first burst of the started descriptor had not completed at the error beat");
+      end
+    join
+
+    // stopped, with B out of the queue and busy held
+    start = cycle;
+    do
+      read_register(STATUS_ADDRESS, status);
+    while (!status[3] && cycle - start < 2000);
+    expected_status = 32'((16 - entries_behind) << 8) | 32'h0000_000A | 32'(old_half);
+    if ((status & 32'h0000_1F0F) != expected_status)
+      fail($sformatf("STATUS %h while stopped with a started descriptor, expected %h",
+                     status & 32'h0000_1F0F, expected_status));
+
+    // the rest of B, if it met no error, before any burst of C
+    burst_addresses.delete();
+    clear_after_stop(100);
+    wait_idle();
+    axi_latencies.delete();
+    if (entries_behind < 2)
+      swap_halves();
+    if (split && !started_fails)
+      expected_order.push_back(started.source + 32'(32 * first_beats));
+    for (int row = 1; row < started.rows && !started_fails; row++)
+      expected_order.push_back(started.source + 32'(row) * started.source_stride);
+    for (int row = 0; row < waiting.rows && entries_behind > 0; row++)
+      expected_order.push_back(waiting.source + 32'(row) * waiting.source_stride);
+    if (burst_addresses.size() != expected_order.size())
+      fail($sformatf("%0d bursts after the clear, expected %0d", burst_addresses.size(), expected_order.size()));
+    for (int i = 0; i < burst_addresses.size() && i < expected_order.size(); i++)
+      if (burst_addresses[i] != expected_order[i])
+        fail($sformatf("burst %0d after the clear from %h, expected %h", i, burst_addresses[i], expected_order[i]));
+
+    // B and C in the new active half
+    if (!started_fails)
+      expect_tile(started);
+    if (entries_behind > 0)
+      expect_tile(waiting);
+    read_back(1320, 112);
+    drain();
+  endtask
+
+  // An error beat that meets the started descriptor B between its first and second rows. A's
+  // second burst returns 250 cycles after its address, and B's first address is held at the
+  // address channel until a set time around A's error beat. B's first burst returns 20 cycles
+  // after its address, so that its beat never delays the error beat. Over the sweep the error beat
+  // arrives while B waits for its first address to be taken, moves on to its second row or waits
+  // for a free buffer, and in every case the rest of B runs after the clear, ahead of C.
+  task automatic error_between_rows(int delay);
+    descriptor_t first;
+    descriptor_t started;
+    descriptor_t waiting;
+    logic [31:0] status;
+    logic [31:0] expected_status;
+    int unsigned expected_order [$];
+    longint start;
+    longint free_cycle;
+    int unsigned base = 32'h2900_0000 + 32'(delay) * 32'h0001_0000;
+    first = transfer(base, 32'h20, 2, 1, 1440 + 12 * delay, 2);
+    started = transfer(base + 32'h2000, 32'h20, 3, 1, 1444 + 12 * delay, 2);
+    waiting = transfer(base + 32'h4000, 32'h20, 1, 1, 1450 + 12 * delay, 2);
+    axi_latency = 2;
+    axi_latencies = '{0, 250, 20};
+    axi_interleave = 1'b1;
+    axi_gap_percent = 0;
+    axi_stall_percent = 0;
+    axi_exokay = 1'b0;
+    axi_error_partner = 1'b0;
+    axi_error_beat = 0;
+    axi_error_at = axi_burst_count + 1;
+    axi_block = 1'b1;
+    axi_credit = 2;
+    push_expect_okay(first);
+    push_expect_okay(started);
+    push_expect_okay(waiting);
+
+    // B's first address taken from 4 cycles after the error beat to 5 cycles before it
+    start = cycle;
+    while (!(axi_arvalid && axi_araddr == started.source) && cycle - start < 1000)
+      @(negedge clk);
+    free_cycle = cycle;
+    foreach (bursts[i])
+      if (bursts[i].address == first.source + first.source_stride)
+        free_cycle = bursts[i].ready_cycle + 3 - delay;
+    while (cycle < free_cycle)
+      @(negedge clk);
+    @(posedge clk);
+    axi_block = 1'b0;
+
+    // stopped, with B held and C queued
+    start = cycle;
+    do
+      read_register(STATUS_ADDRESS, status);
+    while (!status[3] && cycle - start < 2000);
+    expected_status = 32'h0000_0F0A | 32'(active_half);
+    if ((status & 32'h0000_1F0F) != expected_status)
+      fail($sformatf("STATUS %h at step %0d of the sweep, expected %h", status & 32'h0000_1F0F, delay,
+                     expected_status));
+
+    // the rest of B, then C
+    burst_addresses.delete();
+    clear_after_stop(40);
+    wait_idle();
+    axi_latencies.delete();
+    expected_order = '{started.source + 32'h20, started.source + 32'h40, waiting.source};
+    if (burst_addresses.size() != expected_order.size())
+      fail($sformatf("%0d bursts after the clear, expected %0d", burst_addresses.size(), expected_order.size()));
+    for (int i = 0; i < burst_addresses.size() && i < expected_order.size(); i++)
+      if (burst_addresses[i] != expected_order[i])
+        fail($sformatf("burst %0d after the clear from %h, expected %h", i, burst_addresses[i], expected_order[i]));
   endtask
 
   task automatic run_prefetch();
@@ -2839,7 +3033,7 @@ module gstm_tb;
     axi_error_at = -1;
     axi_error_delivered = 1'b0;
     expect_axi_error = 1'b0;
-    abandon_descriptor();
+    abandon_failed();
     write_register(STATUS_ADDRESS, 32'h0000_0008);
     wait_idle();
 
@@ -2857,7 +3051,7 @@ module gstm_tb;
       fail("STATUS.axi_error not set after an error in a long burst");
     axi_error_at = -1;
     axi_error_delivered = 1'b0;
-    abandon_descriptor();
+    abandon_failed();
     write_register(STATUS_ADDRESS, 32'h0000_0008);
     wait_idle();
     swap_halves();
@@ -2927,6 +3121,24 @@ module gstm_tb;
     error_before_start(1'b1, 1'b1);
     error_before_start(1'b0, 1'b0);
     error_before_start(1'b0, 1'b1);
+
+    // a descriptor already started behind the one whose burst met the error
+    error_behind_started(1, 1'b0, 1'b0, 1'b0);
+    error_behind_started(1, 1'b1, 1'b0, 1'b0);
+    error_behind_started(2, 1'b0, 1'b0, 1'b0);
+    error_behind_started(2, 1'b1, 1'b0, 1'b0);
+
+    // nothing queued behind a held descriptor that stops inside a split row, and a started
+    // descriptor whose own first burst also fails
+    error_behind_started(0, 1'b1, 1'b0, 1'b1);
+    error_behind_started(2, 1'b1, 1'b1, 1'b0);
+
+    // the error beat at each cycle around the start of a descriptor's second row
+    for (int delay = 0; delay < rolled_count(10); delay++)
+      error_between_rows(delay);
+    swap_halves();
+    read_back(1440, 120);
+    drain();
   endtask
 
   // after a swap case: the first words of the tile, which a core write accepted after the flip
@@ -3843,7 +4055,7 @@ module gstm_tb;
     if (axi_total_bursts != bursts_seen)
       fail("the engine issued bursts while stopped by an error");
     axi_error_delivered = 1'b0;
-    abandon_descriptor();
+    abandon_failed();
     write_register(STATUS_ADDRESS, 32'h0000_0008);
     wait_idle();
     swap_halves();

@@ -243,14 +243,14 @@ Open, with its figure in `signoff/pending` where `signoff` or a project script m
   reset), so those cases can apply a reset shorter than the specified minimum. They pass.
 - Mutants that survive are listed as weaknesses of the bench. In the partition's draw, mutant 105
   lets a column's request copies load during reset, which can only perform a write that the core
-  reset rules allow either to perform or to discard. In the top's draw, mutant 96 (the prefetch
-  queue's push accept stuck at 1) cannot change an outcome, because the register block refuses a
+  reset rules allow either to perform or to discard. In the top's draw, mutant 97 (mutant 96 before
+  commit `c4296d2`, the prefetch queue's push accept stuck at 1) cannot change an outcome, because the register block refuses a
   push into a full queue itself; a k-induction proof of that in a scratch harness passed and is
   not part of the project. In the second draw, mutant 16 inverts the sensor's scan clock, which
   reaches no port. Control mutant 93 of the top's draw drops the reset of a request transport
   set's valid bit, which no bench can see: every internal reset lasts two edges, and at the second
-  the set loads a cleared valid. Two more survive with no better test yet, both before and after
-  the prefetch queue's mend (commit `e59aff1`): mutant 26 of the second draw holds bit 4 of a
+  the set loads a cleared valid. Two more survive with no better test yet, before and after the
+  prefetch queue's mend (commit `e59aff1`) and the resumed descriptor (commit `c4296d2`): mutant 26 of the second draw holds bit 4 of a
   bank arbiter's read winner at 0 in its read mask (P3, column 1, bank 2), and mutant 14 of the
   third draw inverts the clock of the first stage of the alive flag's synchronizer.
 - The partition's scan chains are uneven (1,202 to 1,667 flops), and the top's own are 3,390
