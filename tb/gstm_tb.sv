@@ -2781,6 +2781,15 @@ module gstm_tb;
     drain();
   endtask
 
+  // bursts issued since the clear, by address
+  function automatic void check_burst_order(int unsigned expected_order [$]);
+    if (burst_addresses.size() != expected_order.size())
+      fail($sformatf("%0d bursts after the clear, expected %0d", burst_addresses.size(), expected_order.size()));
+    for (int i = 0; i < burst_addresses.size() && i < expected_order.size(); i++)
+      if (burst_addresses[i] != expected_order[i])
+        fail($sformatf("burst %0d after the clear from %h, expected %h", i, burst_addresses[i], expected_order[i]));
+  endfunction
+
   // model words of a whole tile from its descriptor alone, so that a row that the engine never
   // read shows in the read back
   function automatic void expect_tile(descriptor_t entry);
@@ -2877,11 +2886,7 @@ module gstm_tb;
       expected_order.push_back(started.source + 32'(row) * started.source_stride);
     for (int row = 0; row < waiting.rows && entries_behind > 0; row++)
       expected_order.push_back(waiting.source + 32'(row) * waiting.source_stride);
-    if (burst_addresses.size() != expected_order.size())
-      fail($sformatf("%0d bursts after the clear, expected %0d", burst_addresses.size(), expected_order.size()));
-    for (int i = 0; i < burst_addresses.size() && i < expected_order.size(); i++)
-      if (burst_addresses[i] != expected_order[i])
-        fail($sformatf("burst %0d after the clear from %h, expected %h", i, burst_addresses[i], expected_order[i]));
+    check_burst_order(expected_order);
 
     // B and C in the new active half
     if (!started_fails)
@@ -2955,11 +2960,7 @@ module gstm_tb;
     wait_idle();
     axi_latencies.delete();
     expected_order = '{started.source + 32'h20, started.source + 32'h40, waiting.source};
-    if (burst_addresses.size() != expected_order.size())
-      fail($sformatf("%0d bursts after the clear, expected %0d", burst_addresses.size(), expected_order.size()));
-    for (int i = 0; i < burst_addresses.size() && i < expected_order.size(); i++)
-      if (burst_addresses[i] != expected_order[i])
-        fail($sformatf("burst %0d after the clear from %h, expected %h", i, burst_addresses[i], expected_order[i]));
+    check_burst_order(expected_order);
   endtask
 
   task automatic run_prefetch();
