@@ -475,13 +475,21 @@ module gstm_prefetch
             state <= IDLE;
         end
         HELD: begin
-          if (!axi_error)
-            state <= resume_issue ? ISSUE : ROW_PREP;
+          if (!axi_error) begin
+            if (resume_issue)
+              state <= ISSUE;
+            else
+              state <= ROW_PREP;
+          end
         end
         // error wait, also taken by the unused codes
         default: begin
-          if (!(|buffer_busy))
-            state <= (resume_valid && !own_error) ? HELD : IDLE;
+          if (!(|buffer_busy)) begin
+            if (resume_valid && !own_error)
+              state <= HELD;
+            else
+              state <= IDLE;
+          end
         end
       endcase
 
