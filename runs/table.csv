@@ -106,3 +106,9 @@ e59aff1,2026-12-25,gstm,groute,-371.7,-235390.3,-112.0,36,n/a,n/a,n/a
 e59aff1,2026-12-25,gstm,route-repair,-290.6,-21277.2,-7.3,n/a,n/a,n/a,n/a
 e59aff1,2026-12-25,gstm,route-pass1,-284.8,-92116.6,-41.1,1767,50873,n/a,n/a
 e59aff1,2026-12-25,gstm,final,-328.6,-159652.9,-56.7,n/a,50873,89203,33
+c4296d2,2026-12-25,gstm,place,-8.2,-8.2,n/a,n/a,n/a,85525,31
+c4296d2,2026-12-25,gstm,cts,-370.9,-4897.9,-108.2,n/a,n/a,87863,32
+c4296d2,2026-12-25,gstm,groute,-516.0,-166300.2,-116.2,2,n/a,n/a,n/a
+c4296d2,2026-12-25,gstm,route-repair,-428.7,-10458.0,1.6,n/a,n/a,n/a,n/a
+c4296d2,2026-12-25,gstm,route-pass1,-343.5,-78443.2,-53.6,650,48357,n/a,n/a
+c4296d2,2026-12-25,gstm,final,-313.2,-127093.7,-56.6,n/a,48357,89132,33
