@@ -107,11 +107,13 @@ $(eval $(call stage,$(PARTITION),groute,5_1_grt.odb,\
 $(eval $(call stage,$(PARTITION),route,5_2_route.odb,\
   $(PARTITION_DIR)/5_1_grt.odb $(OPEN) flow/scripts/route.tcl $(wildcard flow/$(PARTITION)/*.sdc),\
   $(OPENROAD) flow/scripts/route.tcl))
-# the ECO on the routed database runs only when named (LEVEL-eco), since its first run on the
-# partition lost setup on the rerouted write-data selects; final still reads the route
+# the ECO on the routed database, one session a corner (flow/scripts/eco.tcl); the partition's
+# runs only when named (LEVEL-eco), since its first run there lost setup on the rerouted
+# write-data selects, and the partition's final stage still reads the route
+ECO_SESSIONS = for corner in SS FF; do ECO_CORNERS="SS FF" ECO_CORNER=$$$$corner $(OPENROAD) flow/scripts/eco.tcl || exit 1; done
 $(eval $(call stage,$(PARTITION),eco,5_3_eco.odb,\
   $(PARTITION_DIR)/5_2_route.odb $(OPEN) flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/extract.tcl $(wildcard flow/$(PARTITION)/*.sdc),\
-  $(OPENROAD) flow/scripts/eco.tcl))
+  $(SHELL) -c '$(ECO_SESSIONS)'))
 $(eval $(call stage,$(PARTITION),final,6_final.odb,\
   $(PARTITION_DIR)/5_2_route.odb $(OPEN) flow/scripts/final.tcl flow/scripts/stream.py \
   $(wildcard flow/$(PARTITION)/*.sdc),\
@@ -158,14 +160,16 @@ $(eval $(call stage,$(TOP),route,5_2_route.odb,\
   $(TOP_DIR)/5_1_grt.odb $(OPEN) flow/scripts/route.tcl flow/$(TOP)/repair_groute.tcl flow/$(TOP)/early_views.tcl flow/scripts/hold_delays.tcl $(wildcard flow/$(TOP)/*.sdc) \
   $(SENSOR_VIEWS) $(PARTITION_VIEWS),\
   $(OPENROAD) flow/scripts/route.tcl))
+# the top's final stage reads the ECO's database, whose repairs on the extracted routes
+# mend the hold and slew that the detailed routes lose after the route stage's repairs
 $(eval $(call stage,$(TOP),eco,5_3_eco.odb,\
   $(TOP_DIR)/5_2_route.odb $(OPEN) flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/extract.tcl $(wildcard flow/$(TOP)/*.sdc) \
   $(SENSOR_VIEWS) $(PARTITION_VIEWS),\
-  $(OPENROAD) flow/scripts/eco.tcl))
+  $(SHELL) -c '$(ECO_SESSIONS)'))
 $(eval $(call stage,$(TOP),final,6_final.odb,\
-  $(TOP_DIR)/5_2_route.odb $(OPEN) flow/scripts/final.tcl flow/scripts/stream.py \
+  $(TOP_DIR)/5_3_eco.odb $(OPEN) flow/scripts/final.tcl flow/scripts/stream.py \
   $(wildcard flow/$(TOP)/*.sdc) $(SENSOR_VIEWS) $(PARTITION_VIEWS) $(PARTITION_DIR)/6_final.gds,\
-  $(SHELL) -c '$(OPENROAD_IMAGE) flow/scripts/final.tcl && $(STREAM) $(PARTITION_DIR)/6_final.gds'))
+  $(SHELL) -c 'FINAL_SOURCE=5_3_eco.odb $(OPENROAD_IMAGE) flow/scripts/final.tcl && $(STREAM) $(PARTITION_DIR)/6_final.gds'))
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb ;
 
 # the top's abstract, from its routed database: LEF, and Liberty one corner a session

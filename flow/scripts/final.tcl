@@ -1,5 +1,9 @@
 set corners {SS TT FF}
+# the routed database, or the ECO's where the level's final stage names it
 set checkpoint 5_2_route.odb
+if {[info exists ::env(FINAL_SOURCE)]} {
+  set checkpoint $::env(FINAL_SOURCE)
+}
 source flow/scripts/open.tcl
 set ::clock_tree_built 1
 read_constraints func

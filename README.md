@@ -92,8 +92,12 @@ short of hold by 10.0 ps at SS, 11.3 ps at TT and 9.0 ps at FF into the prefetch
 flops (setup +981.4 ps at SS); 2,483 pins exceed the slew limit at SS. Its sdc, constrained,
 exceptions and crossings items pass (a second partial run). Its other items were not run.
 
-An ECO stage for routed databases exists. On the partition it buffered the outputs and mended
-hold but lost 210 ps of setup, so it is not yet part of the flow.
+The top's final stage reads the database of an ECO stage (`flow/scripts/eco.tcl`), which
+repairs the routed top on its extracted parasitics, one corner a session (SS, then FF): slew,
+then hold in shift and in the functional mode, by hold buffers on the pins short of hold and, at
+SS, the resizer for the rest; it then routes every net afresh on its guides. It repairs no setup.
+The partition's ECO stage runs only when named, since on the partition an earlier form of it,
+with setup repair, buffered the outputs and mended hold but lost 210 ps of setup.
 
 The RTL was frozen at commit `54f9c4b` (block plan, first section). The transport registers
 (commit `9d49c8e`, merged in `bc19612`) came after the freeze, with the routed top's sign-off
@@ -165,8 +169,8 @@ floorplan and scan check with its planted faults, the four-state reset simulatio
 shift simulation of both levels (both in CI), and flat timing with the clock report across both
 levels and the IR split, which have run in every mode on the sign-off outputs of run `0d0d6fa`.
 The transport registers of DR-14 have their specification, bench cases, reference model and
-Murphi model. An ECO stage (`make gstm_bank_group-eco`) repairs a routed database and reroutes
-what it changed, but does not yet feed the final stage.
+Murphi model. An ECO stage repairs slew and hold on a routed database and routes it again; the
+top's final stage reads it, and the partition's runs only when named (`make gstm_bank_group-eco`).
 
 Open, with its figure in `signoff/pending` where `signoff` or a project script measures it:
 
@@ -299,7 +303,8 @@ Liberty are written by `scripts/sensor_views.py` and committed in `views/`.
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants, the partition's flow through global placement with its planted faults, early sign-off of both levels, the floorplan, four-state and scan shift checks and their planted faults |
 | `make partition` | the partition to GDS and its views |
-| `make gstm-final` | the top to GDS, with the partition's views |
+| `make gstm-final` | the top to GDS through its ECO stage, with the partition's views |
+| `make THREADS=8 ROUTE_PASSES=1 ECO_ROUTE_PASSES=2 handoff` | the top as its latest run was built: one detailed pass in the route stage and two in the ECO stage, where the scripts' own counts are 20 and 10 |
 | `make handoff` | the routed top's hand-off views in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of both modes |
 | `make BUILD=DIR VIEWS_FROM=4_cts gstm-groute` | the top on views of the partition's tree database, in a build folder of its own, for an early look at its placement and global route; those views time the partition's tree on the placement estimate, so its figures are not sign-off's |
 | `make signoff` | every level from a clean checkout to GDS, `signoff` on each, then the project's own checks; hours, not in CI |
