@@ -112,3 +112,5 @@ c4296d2,2026-12-25,gstm,groute,-516.0,-166300.2,-116.2,2,n/a,n/a,n/a
 c4296d2,2026-12-25,gstm,route-repair,-428.7,-10458.0,1.6,n/a,n/a,n/a,n/a
 c4296d2,2026-12-25,gstm,route-pass1,-343.5,-78443.2,-53.6,650,48357,n/a,n/a
 c4296d2,2026-12-25,gstm,final,-313.2,-127093.7,-56.6,n/a,48357,89132,33
+368cda6,2026-12-25,gstm,eco,-302.2,-96134.6,5.3,n/a,13908,n/a,n/a
+368cda6,2026-12-25,gstm,final,-321.5,-92392.8,-56.2,n/a,13908,89644,33

@@ -21,8 +21,8 @@ The top on its first global routes (run `e59aff1`), 1,288.8 x 214.8 um, drawn as
 placement density: the west region with the ping-pong buffers, the four partitions with their
 channels, the sensor slot at the midpoint, and the bands of 59.4 um along the north and south
 edges. Its congestion map is `runs/gstm_congestion.png`, where the bands beside the partitions
-run at 80 to 100% of their capacity. The routed top of run `c4296d2` (one detailed pass, 48,357
-markers left), with the M8 and M9 mesh over most of the picture, is in
+run at 80 to 100% of their capacity. The routed top of run `c4296d2` after the ECO stage of commit
+`368cda6` (13,908 markers left), with the M8 and M9 mesh over most of the picture, is in
 `runs/gstm_final_layout.png`.
 
 The design is not signed off. The partition's latest whole `signoff` run (run `e59aff1`, the
@@ -59,45 +59,28 @@ final database (its clocks item was stopped after 40 minutes) read setup -326.4 
 -201.4 ns), hold -35.4 ps at SS and -28.5 ps at FF in func and -60.4 ps in shift, and 3,252 pins
 over the slew limit at SS. The top on the new outline has no whole sign-off yet.
 
-Rebuilt from commit `e59aff1`, with the prefetch queue's mend and `scan_en` timed in shift, the
-top reads -111.2 ps at placement (the AXI read ready behind the west reset stage, not traced),
--92.4 ps after its tree, -371.7 ps with 36 overflow on its first global route, -290.6 ps after the
-route stage's repairs and -284.8 ps on its fresh global route, whose one detailed pass left 50,873
-markers. The final stage reads -328.6 ps at SS on the extracted routes (TNS -159.7 ns, hold
--56.7 ps), and the top's abstract, Liberty at SS, TT and FF and a hand-off copy were built from it
-(run record "The top of run e59aff1 routed, its views, and the scan enable at the top").
-Sign-off's slack and electrical items on it (signoff 1.6d, a partial run) read setup -328.6 ps at SS
-(2,577 of 31,590 endpoints, TNS -166.4 ns), hold -23.8 ps at SS and -33.0 ps at FF in func and
--130.3 ps at SS in shift on the sensor domain's scan links and 2,424 pins over the slew limit at
-SS, while its sdc, constrained, exceptions and crossings items pass; its other items, IR, routing,
-DRC, LVS, clocks and levels among them, were not run on it, since the whole run outlasts a working
-session. In sign-off's shift timing on that database `scan_en` meets setup by 541.6 ps at SS into
-P3's pin and hold by 67.6 ps at SS, 42.7 ps at TT and 29.3 ps at FF into the prefetch engine's
-scan flops, though its net breaks the slew limit into clock gates' test enables.
-
-Rebuilt again from commit `c4296d2`, with the prefetch engine's resumed descriptor, the top reads
--8.2 ps at placement, -370.9 ps after its tree, -516.0 ps on its first global route (2 overflow),
--428.7 ps after the route stage's repairs and -343.5 ps on its fresh global route (650
-overflow), whose one detailed pass left 48,357 markers. The final stage reads -313.2 ps at SS
-(TNS -127.1 ns, hold -56.6 ps). From the tree on, the sensor's `temp_valid` into the temperature
-flag `temp_seen` is among the worst paths: the placer put the register 410 um west of the
-sensor, where in run `e59aff1` it stood beside it, and the sensor's clock comes about 360 ps after
-the core registers' (run record "The top rebuilt with the resumed descriptor"). The abstract,
-Liberty views and hand-off copy now come from this run. Sign-off's slack and electrical items on
-it (signoff 1.6d, a partial run) read setup -302.2 ps at SS (2,123 of 31,605 endpoints, TNS
--135.7 ns, request transport 1's address into P0), with `temp_seen` at -297.5 ps, -122.3 ps at TT
-and -22.4 ps at FF; hold -12.8 ps at SS, -10.6 ps at TT and -24.1 ps at FF in func, `axi_araddr`'s
-output hold -27.8 ps at SS, -129.4 ps at SS in shift on the sensor domain's scan links, and `scan_en`
-short of hold by 10.0 ps at SS, 11.3 ps at TT and 9.0 ps at FF into the prefetch drain's scan
-flops (setup +981.4 ps at SS); 2,483 pins exceed the slew limit at SS. Its sdc, constrained,
-exceptions and crossings items pass (a second partial run). Its other items were not run.
-
-The top's final stage reads the database of an ECO stage (`flow/scripts/eco.tcl`), which
-repairs the routed top on its extracted parasitics, one corner a session (SS, then FF): slew,
-then hold in shift and in the functional mode, by hold buffers on the pins short of hold and, at
-SS, the resizer for the rest; it then routes every net afresh on its guides. It repairs no setup.
-The partition's ECO stage runs only when named, since on the partition an earlier form of it,
-with setup repair, buffered the outputs and mended hold but lost 210 ps of setup.
+The top as it stands is run `c4296d2` (the prefetch engine's resumed descriptor, one detailed
+pass in the route stage) with the ECO stage of commit `368cda6` (run record "The top's ECO on the
+routed database of run c4296d2"). The top's final stage reads the ECO stage's database
+(`flow/scripts/eco.tcl`). The stage repairs the routed top on its extracted parasitics, one
+corner a session (SS, then FF): slew, then hold in shift and in the functional mode, by hold
+buffers on the pins short of hold and, at SS, the resizer for the rest. It then routes every net
+afresh on its guides, and it repairs no setup. Its two detailed passes left 13,908 markers, and
+the final stage reads -321.5 ps at SS (TNS -92.4 ns). Sign-off's slack and electrical items on it
+(signoff 1.6d, a partial run) read setup -305.8 ps at SS (1,696 of 31,605 endpoints, TNS -100.5
+ns), -128.4 ps at TT and -29.3 ps at FF, each on the sensor's `temp_valid` into the temperature
+flag `temp_seen`. The placer put that register 410 um west of the sensor, and the sensor's clock
+comes about 360 ps after the core registers'. The transports into P0 follow at -300.6 ps. Hold
+misses by 19.8 ps at SS and 12.8 ps at TT on core port 7's write data input into its entry
+registers (4 and 2 endpoints, in both modes), and by 6.9 ps at FF (21 endpoints in func, scan
+links and the transports' write data). `scan_en` meets hold by 42.1, 24.5 and 19.0 ps at SS, TT
+and FF, and `axi_araddr`'s output hold by 8.8 ps at SS. The sensor domain's scan links meet
+shift hold by 5.4 and 3.4 ps at SS and TT, and at FF the link from `alarm` into
+`sensor_trip_pin[0]` misses by 0.8 ps. 869, 567 and 601 pins exceed the slew limit at SS, TT and
+FF, worst the transport trunk buffer input `trunk_33/A` (910.7 ps at SS). Its sdc,
+constrained, exceptions and crossings items pass (a second partial run). Its other items were not run. The partition's ECO stage runs only when named, since on the partition
+an earlier form of it, with setup repair, buffered the outputs and mended hold but lost 210 ps of
+setup.
 
 The RTL was frozen at commit `54f9c4b` (block plan, first section). The transport registers
 (commit `9d49c8e`, merged in `bc19612`) came after the freeze, with the routed top's sign-off
@@ -123,13 +106,13 @@ for either mend.
 | core clock at SS, placed | 909 ps, 27 ps setup uncertainty, 5% OCV | partition +36.1 ps; top +62.3 ps with the transport registers, +18.2 ps in the taller outline, +20.7 ps on the views of the rebuilt partition, -8.1 ps with the far sets moved (AXI outputs), +61.6 ps with the prefetch handshake and the reset stages, -111.2 ps with the prefetch queue's mend (the AXI read ready), -8.2 ps with the resumed descriptor | `7dbc28b`; `bc19612`; `77ac0fe`; `5528bba`; `8c4ff3a`; `cd8a54a`; `e59aff1`; `c4296d2` |
 | core clock at SS, after the clock tree | the same | partition +7.5 ps; top -163.9 ps with the transport registers, -137.9 ps with the gate copies (a prefetch writer's gate copy's enable from P0; TNS -1.5 ns), -161.3 ps on the views of the rebuilt partition (TNS -2.0 ns), -75.5 ps with the far sets moved (TNS -0.84 ns; the AXI read data into the prefetch beat registers, clocked 121 ps before the input budget's reference); on views of the partition's tree database -45.5 ps with both corners in one session and -44.4 ps with SS alone (the grant path into a transport gate's enable); -75.5 ps again on the routed partition's views (both corners) and -112.6 ps with SS alone; -94.1 ps with the prefetch handshake and the reset stages (TNS -1.5 ns, both corners in one session) and -103.8 ps with SS alone (TNS -2.7 ns; the AXI read data into the beat registers); -92.4 ps with the prefetch queue's mend (TNS -1.3 ns, both corners in one session); -370.9 ps with the resumed descriptor (TNS -4.9 ns, both corners in one session), on the sensor's temperature flag, placed 410 um west of the sensor (-344.5 ps with SS alone) | `7dbc28b`; `bc19612`; `77ac0fe`; `5528bba`; `8c4ff3a`; `73860d7`; `cd8a54a`; `e59aff1`; `c4296d2` |
 | core clock at SS, global routes | the same | partition -68.9 ps after setup and hold repair there; top -291.6 ps with the transport registers on routes that keep 48,028 overflow, -344.0 ps after ten rounds of overflow repair and the repair's incremental route, and -48.0 ps on the repaired netlist routed afresh (scratch session); -280.5 ps on the fresh routes with the views of the rebuilt partition (TNS -22.7 ns); -253.0 ps with the far sets moved, on views of the partition's tree database after three rounds of repair on the fresh routes (TNS -15.3 ns, both corners in one session); -208.2 ps on the routed partition's views (TNS -11.2 ns), and -74.2 ps (TNS -0.32 ns, 4 slew misses) after the route stage's slew and setup repair on the global routes' own parasitics; in the outline with bands of 59.4 um, -392.6 ps after the global route stage's rounds on the placement estimate and -197.3 ps after the route stage's repair, and -145.2 ps (TNS -7.2 ns) with slew and setup repair on a first global route's own parasitics (scratch session on the same tree); with the prefetch handshake and the reset stages, -436.7 ps on the first route (97 overflow) and -198.6 ps (TNS -21.8 ns, 232 slew misses) after the route stage's three rounds of repair and its hold repair; with the prefetch queue's mend, -371.7 ps on the first route (36 overflow), -290.6 ps after the route stage's repairs and -284.8 ps on its fresh route; with the resumed descriptor, -516.0 ps on the first route (2 overflow), -428.7 ps after the route stage's repairs and -343.5 ps on its fresh route (650 overflow), the temperature flag the worst | `3ad6973`; `5e09d96`; `77ac0fe`; `5528bba`; `73860d7`; `43f2578`; `f02b952`; `cd8a54a`; `9d0e187`; `e59aff1`; `c4296d2` |
-| core clock at SS, routed and extracted | the same | partition -96.7 ps (sign-off, 248 of 12,062 endpoints), outputs +10.9 ps; top -751.9 ps (sign-off, 3,610 of 22,211 endpoints) with 55,621 markers left; -91.8 ps (sign-off, 408 of 31,581 endpoints, TNS -9.9 ns) on the routed partition's views with 329,407 markers left; in the outline with bands of 59.4 um, -326.4 ps in the final stage (not sign-off; TNS -195.0 ns) with 59,824 markers left; with the prefetch queue's mend, -328.6 ps in the final stage (TNS -159.7 ns) with 50,873 markers left, and -328.6 ps in sign-off (2,577 of 31,590 endpoints, TNS -166.4 ns); with the resumed descriptor, -313.2 ps in the final stage (TNS -127.1 ns) with 48,357 markers left, and -302.2 ps in sign-off (2,123 of 31,605 endpoints, TNS -135.7 ns) | `3ad6973`; `0d0d6fa`; `43f2578`; `9d0e187`; `e59aff1`; `c4296d2` |
-| hold, routed and extracted | 8 ps uncertainty | partition +2.6 ps at FF and +5.6 ps at SS in both modes (sign-off); top -101.2 ps at SS and -73.5 ps at FF from the sensor's trip registers to its trip pins, -86.8 ps at SS on scan inputs in shift (sign-off); on the routed partition's views -8.4 ps at SS and -18.4 ps at FF in func on core port 4's entry registers and a scan link, -31.7 ps at SS in shift (sign-off); in the outline with bands of 59.4 um with the prefetch queue's mend, -23.8 ps at SS and -33.0 ps at FF in func, -130.3 ps at SS in shift on the sensor domain's scan links (sign-off); with the resumed descriptor, -12.8 ps at SS and -24.1 ps at FF in func, `axi_araddr` output hold -27.8 ps at SS, -129.4 ps at SS in shift (sign-off) | `3ad6973`; `0d0d6fa`; `43f2578`; `e59aff1`; `c4296d2` |
+| core clock at SS, routed and extracted | the same | partition -96.7 ps (sign-off, 248 of 12,062 endpoints), outputs +10.9 ps; top -751.9 ps (sign-off, 3,610 of 22,211 endpoints) with 55,621 markers left; -91.8 ps (sign-off, 408 of 31,581 endpoints, TNS -9.9 ns) on the routed partition's views with 329,407 markers left; in the outline with bands of 59.4 um, -326.4 ps in the final stage (not sign-off; TNS -195.0 ns) with 59,824 markers left; with the prefetch queue's mend, -328.6 ps in the final stage (TNS -159.7 ns) with 50,873 markers left, and -328.6 ps in sign-off (2,577 of 31,590 endpoints, TNS -166.4 ns); with the resumed descriptor, -313.2 ps in the final stage (TNS -127.1 ns) with 48,357 markers left, and -302.2 ps in sign-off (2,123 of 31,605 endpoints, TNS -135.7 ns); after the ECO stage, -321.5 ps in the final stage (TNS -92.4 ns) with 13,908 markers left, and -305.8 ps in sign-off (1,696 of 31,605 endpoints, TNS -100.5 ns) on the temperature flag | `3ad6973`; `0d0d6fa`; `43f2578`; `9d0e187`; `e59aff1`; `c4296d2`; `368cda6` |
+| hold, routed and extracted | 8 ps uncertainty | partition +2.6 ps at FF and +5.6 ps at SS in both modes (sign-off); top -101.2 ps at SS and -73.5 ps at FF from the sensor's trip registers to its trip pins, -86.8 ps at SS on scan inputs in shift (sign-off); on the routed partition's views -8.4 ps at SS and -18.4 ps at FF in func on core port 4's entry registers and a scan link, -31.7 ps at SS in shift (sign-off); in the outline with bands of 59.4 um with the prefetch queue's mend, -23.8 ps at SS and -33.0 ps at FF in func, -130.3 ps at SS in shift on the sensor domain's scan links (sign-off); with the resumed descriptor, -12.8 ps at SS and -24.1 ps at FF in func, `axi_araddr` output hold -27.8 ps at SS, -129.4 ps at SS in shift (sign-off); after the ECO stage, -19.8 ps at SS (4 endpoints, core port 7's write data input), -12.8 ps at TT and -6.9 ps at FF in func, `axi_araddr` +8.8 ps at SS, -18.2 ps at SS in shift on the same input (sign-off) | `3ad6973`; `0d0d6fa`; `43f2578`; `e59aff1`; `c4296d2`; `368cda6` |
 | flat timing across both levels | every mode and corner | func setup -621.5 ps and hold -100.1 ps at SS, -260.0 and -73.3 ps at FF; shift setup +454.8 ps, hold -132.8 ps at SS on input ports (`scripts/flat_timing.tcl` on the sign-off outputs); on the routed partition's views func setup -172.5 ps at SS and +111.2 ps at FF, hold -93.6 ps at SS and -69.1 ps at FF from the partitions' response registers into the response transports, with the port budgets counted from the top's own registers as in sign-off | `0d0d6fa`; `43f2578` |
 | grant path (partition output) | at the pin by 600 ps | 590.7 ps routed and extracted; at the top, -114.3 ps at SS into the prefetch drain's write gate in the final stage; -28.6 ps at SS into a request transport's far set valid on the routed partition's views (final stage, SS alone) | `542295d`; `0d0d6fa`; `43f2578` |
 | `throttle` | 450 ps output budget | +240.3 ps at SS, routed and extracted (final stage); +346.3 ps on the routed partition's views (final stage, SS alone) | `0d0d6fa`; `43f2578` |
 | fabric clock | 400 MHz, asynchronous, 75 ps | `hclk` paths +775.5 ps setup at SS and +2.4 ps hold at FF in func (sign-off's path reports); the fabric scan chain's ports are budgeted against `hclk`, and sign-off's constrained and exceptions checks pass on the routed top | `0d0d6fa`; `a6792e5` |
-| scan shift | 100 MHz, full scan and clock gating | 20 chains shift in simulation at both levels; partition shift hold +2.6 ps at FF (sign-off); `scan_en` timed in shift from its port since `5a2ac45`: partition +8,525.6 ps setup at SS and +5.2 ps hold at FF, routed and extracted (scratch session), and sign-off's shift slack passes; top +541.6 ps setup at SS into P3's pin, hold +67.6 ps at SS and +29.3 ps at FF (sign-off's shift timing, 10,474 endpoints); with the resumed descriptor +981.4 ps setup at SS and hold -10.0 ps at SS, -11.3 ps at TT and -9.0 ps at FF into the prefetch drain's scan flops (10,483 endpoints) | `1a1d6ce`; `3ad6973`; `e59aff1`; `c4296d2` |
+| scan shift | 100 MHz, full scan and clock gating | 20 chains shift in simulation at both levels; partition shift hold +2.6 ps at FF (sign-off); `scan_en` timed in shift from its port since `5a2ac45`: partition +8,525.6 ps setup at SS and +5.2 ps hold at FF, routed and extracted (scratch session), and sign-off's shift slack passes; top +541.6 ps setup at SS into P3's pin, hold +67.6 ps at SS and +29.3 ps at FF (sign-off's shift timing, 10,474 endpoints); with the resumed descriptor +981.4 ps setup at SS and hold -10.0 ps at SS, -11.3 ps at TT and -9.0 ps at FF into the prefetch drain's scan flops (10,483 endpoints); after the ECO stage hold +42.1, +24.5 and +19.0 ps at SS, TT and FF | `1a1d6ce`; `3ad6973`; `e59aff1`; `c4296d2`; `368cda6` |
 | port delays | core 320 ps, AXI 500 ps, `throttle` 450 ps, AHB 1.1 ns | in the SDC of both modes; held by `signoff --early` in CI | CI |
 | port skew | within 5% of the period (45.45 ps) of the mean | top 108.2 ps at SS, 188 of 3,758 port registers over (sign-off); the clock report puts the top's registers 106.0 ps off their mean at SS and 64.9 ps at FF; on the routed partition's views 101.2 ps at SS (775 of 3,758), 69.9 ps at TT and 51.6 ps at FF (sign-off) | `0d0d6fa`; `43f2578` |
 | SLVT share | at most 25% of cells | partition 12.2%, top level 7.0%, 10.8% with the four partitions, routed | `0d0d6fa` |
@@ -140,7 +123,7 @@ for either mend.
 | layers | partition M1-M5, top M1-M7, M8-M9 power | passes `scripts/check_floorplan.py` on the routed databases | `0d0d6fa` |
 | partition route | clean | no overflow, no marker after the detailed route (71 min at 8 threads; 84 min in run `8c4ff3a` 152 min in run `73860d7` and 76 min in run `acb3128`); sign-off DRC, LVS and routing pass | `3ad6973`; `8c4ff3a`; `73860d7` |
 | top global route | no overflow | 48,028 after three rounds with the transport registers; 3,442 after three rounds with bands of 43.2 um; 1 after ten rounds; none after the fresh route of the repaired netlist; with the far sets moved, on views of the partition's tree database, none after the first route and 1 after the fresh route (155 min for the stage); on the routed partition's views none after either (88 and 114 min of routing, 233 min for the stage); at the stock reductions of 0.25 before the tree (scratch sessions), 6,690 after ten rounds in that outline, 401 with bands of 54 um and 7 with bands of 59.4 um and the west pins three tracks apart | `5e09d96`; `fbb6f67`; `77ac0fe`; `5528bba`; `73860d7`; `acb3128` |
-| top detailed route | clean | 55,621 markers after two passes (2 h 27 min, 8 threads); 25,590 after four passes in the 182.4 um outline (89 min, 8 threads); with the far sets moved, on the trial's global routes 125,986 after one pass (65 min, 6 threads), and on the routed partition's views after the route stage's repair 329,407 after one pass (92 min, 8 threads), nine tenths of those that the router's report lists in the bands; in the outline with bands of 59.4 um, 59,824 after one pass, 50,873 with the prefetch queue's mend (route stage 77 min, 8 threads) and 48,357 with the resumed descriptor (route stage 69 min) | `0d0d6fa`; `5528bba`; `73860d7`; `43f2578`; `9d0e187`; `e59aff1`; `c4296d2` |
+| top detailed route | clean | 55,621 markers after two passes (2 h 27 min, 8 threads); 25,590 after four passes in the 182.4 um outline (89 min, 8 threads); with the far sets moved, on the trial's global routes 125,986 after one pass (65 min, 6 threads), and on the routed partition's views after the route stage's repair 329,407 after one pass (92 min, 8 threads), nine tenths of those that the router's report lists in the bands; in the outline with bands of 59.4 um, 59,824 after one pass, 50,873 with the prefetch queue's mend (route stage 77 min, 8 threads) and 48,357 with the resumed descriptor (route stage 69 min); 13,908 after the ECO stage's two passes over every net (40 min) | `0d0d6fa`; `5528bba`; `73860d7`; `43f2578`; `9d0e187`; `e59aff1`; `c4296d2`; `368cda6` |
 | static IR drop | 2% (0.5% partition, 1.5% top) | partition VDD 0.325% and VSS 0.305% with strap pairs at the column ends (sign-off); top VDD 17.857% and VSS 20.143% at the descriptor queue macro, which the grid left unconnected, and `VDD_SENSE` not computed (sign-off, IR split); on the routed partition's views top VDD 12.142% and VSS 10.923% at the partitions' centres, 5 to 7% at the top's cells in the bands, `VDD_SENSE` 0.022% (sign-off, IR split; 21 bumps a rail); a static estimate in OpenROAD on the placement (scratch session) read 9.8% on that map and 6.7% with pads 40 um apart, both at the partitions | `3ad6973`; `0d0d6fa`; `43f2578`; `acb3128` |
 | reset outputs known | no control output unknown after reset | four-state simulation passes, 5,892 checks | `a5c5a76` |
 | peak throughput | 8 reads per cycle | 8.00 | bench `workload` |
@@ -239,13 +222,13 @@ Open, with its figure in `signoff/pending` where `signoff` or a project script m
   horizontal capacity to spare (run record "Top on the routed partition's views: detailed route,
   final stage and sign-off").
 - The top's hand-off views (`make handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF,
-  constraints) are built from run `c4296d2`'s routed top, which keeps 48,357 route markers and
-  misses setup, so they describe a layout that is not signed off. No tool has read them back.
-- `scan_en` is timed in shift at both levels. On the partition it meets setup and hold. At the
-  top it met both in run `e59aff1`, but in run `c4296d2` it misses hold by 10.0 ps at SS, 11.3 ps
-  at TT and 9.0 ps at FF into the prefetch drain's scan flops (sign-off's shift timing), and its
-  net breaks the 320 ps slew limit into clock gates' test enables (673.2 ps at SS) and scan flops'
-  SE pins, on the route that keeps 48,357 markers.
+  constraints) are built from run `c4296d2`'s routed top after the ECO stage of commit
+  `368cda6`, which keeps 13,908 route markers and misses setup, so they describe a layout that is
+  not signed off. No tool has read them back.
+- `scan_en` is timed in shift at both levels and meets setup and hold at both. At the top its
+  net still breaks the 320 ps slew limit into clock gates' test enables (`gatecopy_15/SE` 735.1
+  ps at SS) and scan flops' SE pins (331 of the 869 pins over at SS), which the ECO stage's slew
+  repair did not mend; why was not traced.
 - The grid and bump fixes for the descriptor queue and `VDD_SENSE`, the repair of `scan_mode`'s
   net and the merge of the sample clock mux's clone have run up to the tree or the global route
   but not to sign-off, so the IR, electrical and flat timing rows from `0d0d6fa` stand.
